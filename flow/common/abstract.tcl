@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
-# clocks through the built tree, so that every arc carries the partition's own latency
+# clocks through the built tree, so that every arc carries the level's own latency
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
@@ -18,7 +18,8 @@ if {[file exists $parasitics]} {
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -corner $corner -library_name ohp_port_$corner $::env(ABSTRACT_DIR)/ohp_port_$corner.lib
+set name $::env(DESIGN_NAME)
+write_timing_model -corner $corner -library_name ${name}_$corner $::env(ABSTRACT_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ohp_port.lef
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
 }
