@@ -88,8 +88,14 @@ from = ["g_lane*.g_slice.u_slice.u_fifo.write_gray*"]
 reason = "Gray-coded FIFO write pointer"
 
 [[crossing]]
+scheme = "qualified"
+from = ["state_hold*"]
+to = ["port_state_core*"]
+reason = "PHY lock and rotation are held in state_hold while the toggle request and its acknowledge are in flight, and the core copy is loaded only once the synchronized request differs from state_taken"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.g_slice.u_slice.*", "g_lane*.g_slice.u_group_number.*", "g_phy_lock.u_phy_lock.*", "grp_l*_arm"]
+from = ["g_lane*.g_slice.u_slice.*", "g_lane*.g_slice.u_group_number.*", "grp_l*_arm", "state_request", "state_taken"]
 reason = "single-bit levels, event toggles and handshakes, each through its own two-flop synchronizer"
 
 [[inserted]]
