@@ -53,7 +53,7 @@ PORT_FLOW = $(call layout_flow,$(PORT_WORK),$(PORT_RESULTS),$(PORT_CONFIG),$(POR
 # the notch follows the top's width, so the top's netlist area is an input too
 PORT_INPUTS := $(PORT_NETLIST) $(PORT_FLOW_SDC) constraints/ohp_port_func_400g.sdc \
   $(addprefix flow/ohp_port/,config.mk floorplan.tcl pins.tcl pdn.tcl tapcell.tcl strips.tcl strips_release.tcl) \
-  $(filter-out %.py %/image.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk
+  $(filter-out %.py %/image.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk
 $(eval $(call content_stamp,$(PORT_WORK)/inputs.sha256,$(PORT_INPUTS)))
 
 $(PORT_RESULTS)/1_2_yosys.v: $(PORT_WORK)/inputs.sha256
@@ -94,11 +94,11 @@ port-timing: port-place
 PORT_VIEWS := $(PORT_WORK)/abstract
 PORT_VIEW_SOURCE ?= 6_final
 PORT_VIEW_FILES := $(PORT_VIEWS)/ohp_port.lef $(foreach corner,slow fast typical,$(PORT_VIEWS)/ohp_port_$(corner).lib)
-$(eval $(call content_stamp,$(PORT_VIEWS)/inputs.sha256,$(PORT_WORK)/inputs.sha256 constraints/ohp_port_views.sdc flow/ohp_port/abstract.tcl))
+$(eval $(call content_stamp,$(PORT_VIEWS)/inputs.sha256,$(PORT_WORK)/inputs.sha256 constraints/ohp_port_views.sdc flow/common/abstract.tcl))
 
 $(PORT_VIEW_FILES) &: $(PORT_VIEWS)/inputs.sha256 | port-final
 	for corner in slow fast typical; do \
-	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ohp_port/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_SOURCE=$(PORT_VIEW_SOURCE) ABSTRACT_SDC=$(CURDIR)/constraints/ohp_port_views.sdc \
 	    ABSTRACT_DIR=$(PORT_VIEWS) || exit 1; \
 	done
