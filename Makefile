@@ -14,6 +14,7 @@ all: top-final
 -include tools/tools.mk
 include tools/pnr.mk
 include flow/ohp_top/top.mk
+include tools/scan_shift.mk tools/reset_x.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module ohp_top scripts/lint_kit.vlt \
@@ -92,10 +93,16 @@ signoff: checks port-flow-check top-flow-check
 	signoff run signoff/ohp_port.toml
 	signoff run signoff/ohp_top.toml
 
+# the project's own simulations on the routed netlists: scan shift through every chain and the
+# four-state run after reset, each with its bad inputs
+.PHONY: own-simulations
+own-simulations: top-final
+	$(MAKE) scan-shift scan-shift-bad reset-x
+
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
 # top's layout, each layout at its own pinned thread count.
-CI_GATE := port-views top-final checks port-flow-check top-flow-check equivalence equivalence-final early bench-check
+CI_GATE := port-views top-final own-simulations checks port-flow-check top-flow-check equivalence equivalence-final early bench-check
 .PHONY: ci-gate
 ci-gate: $(CI_GATE)
 
