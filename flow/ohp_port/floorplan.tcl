@@ -28,8 +28,11 @@ foreach row [$block getRows] {
 }
 
 # no cells and no routing below M5 in the notch
+# The routing obstructions start half a row up, because the rails of the row below the notch
+# lie on its lower edge and their via stacks to the straps would otherwise be left out there.
 set notch [list $notch_llx $notch_lly $notch_urx $notch_ury]
 create_blockage -region $notch
+set wiring_notch [list $notch_llx [expr {$notch_lly + 0.135}] $notch_urx $notch_ury]
 foreach layer {M1 M2 M3 M4} {
-  create_obstruction -region $notch -layer $layer
+  create_obstruction -region $wiring_notch -layer $layer
 }

@@ -17,14 +17,17 @@ set m7_pitch [expr {($second_column - $first_column) / 2.0}]
 set sram_middle [expr {$first_column + $::env(SRAM_WIDTH) / 2 - $core_llx}]
 set m7_offset [expr {fmod($sram_middle - ($m7_width + $m7_spacing) / 2, $m7_pitch)}]
 
-# cell rails, M5 and M6 straps outside the macros, M7 over everything
+# cell rails on M1 and M2 as in the partition, M5 and M6 straps outside the macros, M7 over
+# everything
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 arrays stand 34 nm apart where the rules ask for 45, so the cuts are spread.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
