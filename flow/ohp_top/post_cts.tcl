@@ -25,4 +25,7 @@ dict for {name root} $::sram_clock_nets {
 }
 puts "SRAM clock pins hung on the register tree: [dict size $::sram_clock_nets]"
 
+# balanced scan clock
+source [file join [file dirname [info script]] scan_clock.tcl]
+
 source $::env(COMMON_FLOW_DIR)/post_cts.tcl
