@@ -38,6 +38,13 @@ set_input_delay {*}$scan -min 0 [get_ports {rx_p*_l*_data* mgt_tready ring_in_*}
 set_output_delay {*}$scan -max 1000 [get_ports {fab_* txs_* mgt_tdata* mgt_tvalid mgt_tlast mgt_tid* mgt_tuser ring_out_*}]
 set_output_delay {*}$scan -min 0 [get_ports {fab_* txs_* mgt_tdata* mgt_tvalid mgt_tlast mgt_tid* mgt_tuser ring_out_*}]
 
+# slice clock mux enables
+# In shift both clock gates of every slice mux pass their clocks by test enable, so the enable
+# synchronizers steer nothing, and the handshake between them, one scan clock at both ends, is not
+# timed. The clock mux simulation scrambles the enables in scan mode and checks that every slice
+# clock still follows scan_clk in each phase.
+set_false_path -from [get_cells u_port*_clock_mux*.u_sync_*] -to [get_cells u_port*_clock_mux*.u_sync_*]
+
 # resets
 # The reset pins are asynchronous and reach only synchronizers, so they are bounded to one
 # core period and have no hold check.

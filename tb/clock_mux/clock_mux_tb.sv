@@ -49,6 +49,7 @@ module clock_mux_tb;
   int slice_edges [MUXES];
 
   bit hold_state = 1'b0;
+  bit scrambling = 1'b0;
   logic forced_a [MUXES];
   logic forced_b [MUXES];
 
@@ -161,6 +162,40 @@ module clock_mux_tb;
       always @(negedge hold_state) begin
         release u_clock_mux.u_sync_a.d;
         release u_clock_mux.u_sync_b.d;
+      end
+
+      // enables scrambled in scan mode
+      // The shift constraints leave the enable synchronizers untimed, because both clock gates
+      // pass their clocks by test enable. Here the enables take random values while scan_clk
+      // runs, and the slice clock must follow scan_clk in every phase.
+      logic scrambled_a = 1'b0;
+      logic scrambled_b = 1'b0;
+
+      always @(negedge scan_clk) begin
+        if (scrambling) begin
+          scrambled_a = 1'(next_random() % 2);
+          scrambled_b = 1'(next_random() % 2);
+        end
+      end
+
+      always @(posedge scrambling) begin
+        force u_clock_mux.enable_a = scrambled_a;
+        force u_clock_mux.enable_b = scrambled_b;
+      end
+
+      always @(negedge scrambling) begin
+        release u_clock_mux.enable_a;
+        release u_clock_mux.enable_b;
+      end
+
+      always @(scan_clk) begin
+        logic level;
+        level = scan_clk;
+        #(SCAN_PERIOD / 4.0);
+        if (scrambling && slice_clk[M] !== level)
+          report_error($sformatf("%s is %b in a %s phase of scan_clk with enables %b %b", mux_name(M),
+                                 slice_clk[M], level ? "high" : "low", u_clock_mux.enable_a,
+                                 u_clock_mux.enable_b));
       end
 
       // phase check
@@ -339,7 +374,9 @@ module clock_mux_tb;
     for (int m = 0; m < MUXES; m++)
       slice_edges[m] = 0;
     counting = 1'b1;
+    scrambling = 1'b1;
     #(10.0 * SCAN_PERIOD);
+    scrambling = 1'b0;
     counting = 1'b0;
     armed = 1'b0;
     $display("");
