@@ -14,7 +14,8 @@ all: top-final
 -include tools/tools.mk
 include tools/pnr.mk
 include flow/ohp_top/top.mk
-include tools/scan_shift.mk tools/reset_x.mk
+include tools/scan_shift.mk tools/reset_x.mk tools/flat.mk
+include scripts/ir_sum.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module ohp_top scripts/lint_kit.vlt \
@@ -62,13 +63,13 @@ top-flow-check: top-final
 	$(call flow_check,$(TOP_FLOW),$(TOP_RESULTS),ohp_top,$(TOP_MODES) scan_shift)
 
 # sign-off's runs, one at a time and each with its own folder, going on past a failure so that
-# every check reports: the lock, design, bench and mutant checks of each level, and the early checks on
-# each placed level
+# every check reports: the lock, design, bench, coverage and mutant checks of each level (coverage
+# since the RTL freeze), and the early checks on each placed level
 .PHONY: bench-check
 bench-check:
 	status=0; \
 	for level in ohp_port ohp_top; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out build/signoff/$$level.ci || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$$level.ci || status=1; \
 	done; exit $$status
 
 early: $(PORT_RESULTS)/$(PORT_PLACED).def $(TOP_RESULTS)/$(TOP_PLACED).def
@@ -88,10 +89,18 @@ images: $(IMAGE_DEFS)
 	    openroad -no_init -exit flow/common/image.tcl > $${image%.png}.log 2>&1 || exit 1; \
 	done
 
-# every level to GDS with the project's own checks, then sign-off itself, one level at a time
-signoff: checks port-flow-check top-flow-check
-	signoff run signoff/ohp_port.toml
-	signoff run signoff/ohp_top.toml
+# every level to GDS with the project's own checks, then sign-off itself, one level at a time,
+# and the summed IR drop of both runs, going on past a failure so that every check reports
+.PHONY: own-checks
+own-checks: checks port-flow-check top-flow-check own-simulations flat-timing
+
+signoff: port-views top-final
+	status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/ohp_port.toml -j 8 || status=1; \
+	signoff run signoff/ohp_top.toml -j 8 || status=1; \
+	$(MAKE) ir-sum || status=1; \
+	exit $$status
 
 # the project's own simulations on the routed netlists: scan shift through every chain and the
 # four-state run after reset, each with its bad inputs
