@@ -3,6 +3,7 @@ set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set buffer_master [$db findMaster $::env(SCAN_OUTPUT_CELL)]
+set input_master [$db findMaster $::env(SCAN_INPUT_CELL)]
 
 # clock tree of a register, found through buffers, inverters and clock gates
 proc clock_tree_root {net} {
@@ -73,6 +74,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set roots {}
   set length 0
 
+  # the chain input gets a buffer beside its first flop, because sign-off asks for one at every port
+  set input_buffer [odb::dbInst_create $block $input_master scan_in_buffer_$chain]
+  [$input_buffer findITerm A] connect $source_net
+  set source_net [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$input_buffer findITerm Y] connect $source_net
+  set first_inst [lindex $order $first 3]
+  $input_buffer setLocation [[$first_inst getBBox] xMin] [[$first_inst getBBox] yMin]
+  $input_buffer setPlacementStatus PLACED
+  $input_buffer setDoNotTouch 1
+
   for {set index $first} {$index <= $last} {incr index} {
     lassign [lindex $order $index] root x y inst
     if {$previous_root ne "" && $root ne $previous_root} {
@@ -134,6 +145,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm Y] connect $sink_net
   $buffer setLocation [[$previous_inst getBBox] xMin] [[$previous_inst getBBox] yMin]
   $buffer setPlacementStatus PLACED
+  # the driver keeps its size, because repair sizes it down against the level's own bound on the
+  # chain output while the top's wire behind it needs the drive
+  $buffer setDoNotTouch 1
 
   set inverting [expr {$length % 2 ? "inverting" : "non-inverting"}]
   puts "scan chain $chain: $length flops, $inverting, trees [join $roots {, }]"

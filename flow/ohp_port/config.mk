@@ -60,6 +60,7 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 # The chain outputs drive the top's wires to the south edge, up to 330 um from P3, and the
 # functional modes bound them to one core period, so each gets a strong driver.
 export SCAN_OUTPUT_CELL = BUFx6f_ASAP7_75t_L
+export SCAN_INPUT_CELL = BUFx2_ASAP7_75t_R
 export SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_TCL = $(PORT_FLOW_DIR)/strips.tcl
 export DONT_BUFFER_PORTS = 1

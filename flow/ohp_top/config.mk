@@ -83,11 +83,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement, with the chains stitched after global placement
-# The input and output registers stand beside their pins, so port buffers would only add delay.
+# The output registers stand beside their pins, so the placement hook buffers only the ports that
+# meet other cells.
 export DONT_BUFFER_PORTS = 1
 export SCAN_CHAINS = 4
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_OUTPUT_CELL = BUFx2_ASAP7_75t_R
+export SCAN_INPUT_CELL = BUFx2_ASAP7_75t_R
 export SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
