@@ -22,6 +22,9 @@ dict for {name root} $::sram_clock_nets {
     error "no leaf of the tree on $root for $name"
   }
   [$inst findITerm clk] connect [[$best findITerm Y] getNet]
+  # the SRAM's clock pin and its wire pushed the leaf's slew to 89 ps at SS, against a limit of
+  # 60, so the leaf that takes one is upsized
+  $best swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 }
 puts "SRAM clock pins hung on the register tree: [dict size $::sram_clock_nets]"
 
