@@ -101,3 +101,9 @@ reason = "the top's chains are stitched after placement; the RTL ties the top's 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock tree"
+
+# coverage
+[[coverage.exclude]]
+module = "ohp_mgt_writer"
+text = ["if (continuing) begin"]
+reason = "a start block reaches the writer inside an open message only after an abort word, since the slice's own parser flags every such start as a restart; port and core resets and lock losses close the message in the writer too, so the branch needs a port reset pulse shorter than the specified minimum"

@@ -1721,6 +1721,25 @@ module ohp_tb;
       clear_counters(i);
       expect_counters(i);
     end
+
+    // slice 1 sees no overhead block 1 for eight frames, so it loses lock at the fifth and
+    // stays in search over the next three expected positions without counting again
+    base = generator[1].absolute_frame() + 2;
+    for (int f = base; f < base + 8; f++) generator[1].missing_first[f] = 1;
+    wait_frame(1, base + 5);
+    expect_model_lock(1, 0, 0, 0);
+    if (model[1].candidate || model[1].lock_loss_events - loss_base[1] != 1)
+      fail($sformatf("reference model of slice 1 not in search after one lock loss, %0d counted",
+                     model[1].lock_loss_events - loss_base[1]));
+    expect_slice_status(1);
+    expect_counters(1);
+    wait_frame(1, base + 7);
+    expect_counters(1);
+    wait_frame(1, base + 9);
+    expect_model_lock(1, 1, 0, 0);
+    expect_slice_status(1);
+    expect_counters(1);
+
     drain(100.0);
     final_checks();
     for (int i = 0; i < 8; i++) expect_management_counters(i, 0);
