@@ -1189,13 +1189,32 @@ of a port sit together beside its clock pins, and the four slice trees are
 built to one target. The fabric, status and management output registers hang on
 one balanced CORE branch.
 
+In scan shift every test mux passes ``scan_clk``. The functional modes leave it
+untimed, so after the tree is built the top replaces its repair buffers by a
+tree of its own from the south pin: a spine along the west strip to the receive
+muxes of each partition and one through the east region to the CORE and RING
+muxes, with BUFx12f repeaters and branches on M6 and M7. Each mux takes the
+shift clock at a target offset by the measured delay from the muxes of its kind
+to the mean of their registers, so that the top's registers of all trees take
+it together and the port budgets in shift, counted from that mean, hold. In
+shift both clock gates of a slice mux pass the shift clock, so the handshake
+between its enable synchronizers steers nothing and is not timed in that mode;
+the clock mux simulation checks that every slice clock follows ``scan_clk``
+with its enables scrambled. The flow's own constraints keep 25 ps more hold on
+the chain links between lane registers and 100 ps more minimum delay on the
+ring inputs, because the functional clocks do not show the two paths of a slice
+mux in shift or the ring registers' place in the shift clock's spread.
+
 
 Power grid
 ==========
 
-Each partition has M1 followpins and M5 and M6 straps, with its supply pins on
-M6. The top adds M7 straps over the whole die and joins the partitions' M6 pins
-from them. The top's layers end at M7 for power as for signals, so the block's
+Each partition has followpin rails on M1 and M2 and M5 and M6 straps at
+5.4 um, with its supply pins on M6. The top has the same rails, M5 straps at
+2.7 um and M6 straps at 5.4 um, adds M7 straps over the whole die and joins the
+partitions' M6 pins from them. The partition's routing obstructions in the notch
+begin half a row above its lower edge, so that the rail on that edge keeps its
+via stacks. The top's layers end at M7 for power as for signals, so the block's
 supply pins are its M7 straps. M5 straps cross each SRAM to reach its M4 supply
 stripes.
 
