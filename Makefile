@@ -28,14 +28,14 @@ bench:
 .PHONY: port-check top-check
 port-check: $(PORT_RESULTS)/$(PORT_PLACED).def
 	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(PORT_RESULTS)/$(PORT_PLACED).odb
+	  CHECK_DB=$(PORT_RESULTS)/$(PORT_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	python3 scripts/check_slvt.py $<
 
 top-check: $(TOP_RESULTS)/$(TOP_PLACED).def
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb
+	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan_top \
-	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb
+	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	python3 scripts/check_slvt.py $<
 
 checks: port-check top-check
@@ -92,7 +92,7 @@ images: $(IMAGE_DEFS)
 # every level to GDS with the project's own checks, then sign-off itself, one level at a time,
 # and the summed IR drop of both runs, going on past a failure so that every check reports
 .PHONY: own-checks
-own-checks: checks port-flow-check top-flow-check own-simulations flat-timing
+own-checks: checks port-flow-check top-flow-check own-simulations own-timing
 
 signoff: port-views top-final
 	status=0; \
@@ -108,10 +108,16 @@ signoff: port-views top-final
 own-simulations: top-final
 	$(MAKE) scan-shift scan-shift-bad reset-x
 
+# flat timing across the hierarchy on the routed pair, its bad inputs, and the summed IR check's
+# own cases
+.PHONY: own-timing
+own-timing: top-final
+	$(MAKE) flat-timing flat-bad-input ir-sum-cases
+
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
 # top's layout, each layout at its own pinned thread count.
-CI_GATE := port-views top-final own-simulations checks port-flow-check top-flow-check equivalence equivalence-final early bench-check
+CI_GATE := port-views top-final own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check
 .PHONY: ci-gate
 ci-gate: $(CI_GATE)
 

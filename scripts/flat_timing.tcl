@@ -434,7 +434,7 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
         append clocks_report "  $missing port registers without a rising-edge arrival of $clock\n"
       }
       verdict port_spread $clock [format "%.1f ps" [lindex $far 1]] 25 [expr {[lindex $far 1] <= 25 && !$missing}] \
-        $level/clocks/port_spread [format "%d registers, mid %.1f to %.1f ps about a mean of %.1f, worst %s" \
+        $level/clocks/port_spread/$clock [format "%d registers, mid %.1f to %.1f ps about a mean of %.1f, worst %s" \
         [dict size $ported] $low $high $mid_mean [lindex $far 0]]
     }
   }
