@@ -71,3 +71,39 @@ Area is the cell area without macros, in um2.
      - 18
      - 0
      - 6,660
+   * - 006
+     - ``ohp_port``
+     - sign-off, first and second run
+     - +31.7, then +27.6
+     - 0
+     - +0.5 (shift, FF)
+     - 4, then 30
+     - 0
+     - 5,284, then 5,293
+   * - 007
+     - ``ohp_top``
+     - sign-off, first run
+     - -51.2 (13 endpoints)
+     - -222.3
+     - -51.8 (shift, SS, 98 endpoints)
+     - n/a
+     - 0
+     - n/a
+   * - 008
+     - ``ohp_port``
+     - sign-off, final layout
+     - +30.6
+     - 0
+     - +1.9 (shift, FF)
+     - 8
+     - 0
+     - 5,285
+   * - 008
+     - ``ohp_top``
+     - sign-off, final layout
+     - -0.6 (1 endpoint)
+     - -0.6
+     - -2.2 (shift, FF, 1 endpoint)
+     - 8
+     - 0
+     - 8,053
