@@ -92,8 +92,16 @@ restart branch excluded, mutants 96.7% of 30 and 80% of 20 in control logic.
 The levels check failed because ``make handoff``, run while the top was being
 signed off, merged the partition's GDS again after the partition's own
 sign-off: the layout is the same, but the new file's hash was judged by no run.
-The partition's whole sign-off was then repeated on that file (see below), and
-the top's whole run has to be repeated on it as well.
+The partition's whole sign-off was then repeated on that file and passed
+again (``SIGNOFF PASS ohp_port: 26 passed``, same figures, 20 minutes), and a
+run of the top's levels check alone (``--only levels``) then found it; the top's
+whole run has not been repeated.
+
+``make ir-sum`` on the two runs: the partitions' own drop (4.07 mV on VDD,
+3.97 mV on VSS) plus the top's drop at their pins gives 0.58% and 0.57%
+against 2%. The top's drop at the partition pins reads 0.00 mV, because the
+sign-off feeds the top at its own M7 straps, which lie on the partitions' M6
+pins; with bumps modelled as the feed this share would grow.
 
 The remaining misses and their fixes:
 

@@ -14,8 +14,9 @@ register ring controller, the group alignment and the output stages.
 The partition `ohp_port` is **signed off** (`SIGNOFF PASS` in every mode at SS, TT and FF).
 The top `ohp_top` is **not signed off**: its whole sign-off passed 25 checks and failed slack
 (two single endpoints, -0.6 ps and -2.2 ps), clock slew (63.4 ps against 60 on 8 pins), two
-electrical items and the levels check; record 008 and `signoff/pending` give each miss with its
-figure and cause. The RTL is frozen (see below).
+electrical items and the levels check, which a run of that check alone passed once the partition's
+sign-off had been repeated on its re-merged GDS; record 008 and `signoff/pending` give each miss
+with its figure and cause. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ typical-only view or on the partition's timing views are estimates.
 | Skew, CORE | 120 ps | 27.9 ps SS, 27.1 ps FF | `make flat-timing`, runs/008 (a805115) |
 | Insertion delay | 765 ps receive, 650 ps CORE | 363.3 ps and 391.6 ps SS, 202.2 ps and 234.9 ps FF | `make flat-timing`, runs/008 (a805115) |
 | Port registers about their clock's mean | 25 ps | at most 9.9 ps SS, 8.7 ps FF; scan 76.1 ps (open) | `make flat-timing`, runs/008 (a805115) |
-| Static IR drop | 1% each level, 2% summed | partition 0.58% VDD, 0.57% VSS; top 0.56% VDD, 0.61% VSS; summed TOP_SUM | sign-off and `make ir-sum`, runs/008 (a805115) |
+| Static IR drop | 1% each level, 2% summed | partition 0.58% VDD, 0.57% VSS; top 0.56% VDD, 0.61% VSS; summed 0.58% VDD, 0.57% VSS (the top's drop at the partition pins reads 0 with its M7 straps as the feed) | sign-off and `make ir-sum`, runs/008 (a805115) |
 | Router DRC, DRC deck, LVS | 0, no class beyond a stock block's | 0, pass, pass at both levels | sign-off, runs/008 (a805115) |
 | Equivalence to the RTL | proved | synthesized and final netlists of both levels | sign-off `equiv` and `rtl`, runs/008 (a805115) |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 96.7% and 80% | sign-off, runs/008 (a805115) |
