@@ -84,7 +84,7 @@ Needed tools: the `signoff` command (the project's sign-off, configured in `sign
 synthesis, place-and-route, simulation and equivalence tools (their versions and the step each runs
 are in `tools/README.rst`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
 Verilator, Yosys, KLayout and ImageMagick (`make doc-images`). The constraints take their port
-budgets from the mean clock arrival that the sign-off command's helper (`/opt/signoff/sdc.tcl`)
+budgets from the mean clock arrival that the sign-off command's Tcl procedures (`/opt/signoff/sdc.tcl`)
 computes, so the hand-off SDC files need it too.
 
 ## Where things are
