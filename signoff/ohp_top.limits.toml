@@ -74,3 +74,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 1600
+
+[[goal]]
+figure = "die_area_um2"
+max = 88200
