@@ -112,6 +112,9 @@ if {[llength $lockups]} {
     # shift-only link into another clock tree, see above
     set_max_delay 625 -ignore_clock_latency -from $lockups
     # shift-only link, no hold relation between the trees here
+    # With scan_en at 0 no latch output reaches a state element: the equivalence run of the
+    # routed netlist with scan_en held at 0 (make equivalence-final) proves it equal to the
+    # RTL, which has no scan path.
     set_false_path -hold -from $lockups
 }
 

@@ -2,7 +2,7 @@
 set targets {
   ohp_port {
     aspect 2.0
-    utilization {65 72}
+    utilization {67 69}
     keepout notch
     sides {rx_* left core_* right fab_* right txs_* right grp_* right reg_* right scan_* bottom}
     macro_orients {}
@@ -12,7 +12,7 @@ set targets {
   }
   ohp_top {
     aspect 0.8
-    utilization {59 66}
+    utilization {61 63}
     keepout keepout
     sides {rx_* left fab_* right core_* right txs_* top mgt_* top ring_* top scan_* bottom}
     macro_orients {R0 MX}
@@ -366,7 +366,7 @@ proc scan_successor {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

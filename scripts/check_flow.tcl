@@ -69,8 +69,12 @@ if {$mode ne "flow"} {
   close $channel
   set loose {}
   set warnings {}
+  # the spare flops' clocks are tied low on purpose and counted apart
+  set spare_clocks 0
   foreach line $lines {
-    if {[regexp {^\s+(\S+)$} $line -> name]} {
+    if {[regexp {^\s+(spare_\d+_flop/CLK)$} $line]} {
+      incr spare_clocks
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
       set pins [get_pins -quiet $name]
       if {![llength $pins]} {
         set pins [get_ports -quiet $name]
@@ -82,8 +86,11 @@ if {$mode ne "flow"} {
       lappend warnings $text
     }
   }
+  set warnings [lmap text $warnings {
+    expr {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $text -> count] && $count == $spare_clocks ? [continue] : $text}
+  }]
   verdict unconstrained [expr {![llength $loose] && ![llength $warnings]}] \
-    "[llength $loose] endpoints without a constraint [lrange $loose 0 3] [lrange $warnings 0 2]"
+    "[llength $loose] endpoints without a constraint [lrange $loose 0 3] [lrange $warnings 0 2], $spare_clocks spare flop clocks tied low"
 }
 
 # macros and cells placed legally

@@ -150,8 +150,12 @@ set_propagated_clock [all_clocks]
 with_output_to_variable listing {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
 set loose {}
 set warnings {}
+# the spare flops' clocks are tied low on purpose and counted apart
+set spare_clocks 0
 foreach line [split $listing \n] {
-  if {[regexp {^\s+(\S+)$} $line -> name]} {
+  if {[regexp {^\s+((u_port\d/)?spare_\d+_flop/CLK)$} $line]} {
+    incr spare_clocks
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} {
       set pins [get_ports -quiet $name]
@@ -163,8 +167,11 @@ foreach line [split $listing \n] {
     lappend warnings $text
   }
 }
+set warnings [lmap text $warnings {
+  expr {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $text -> count] && $count == $spare_clocks ? [continue] : $text}
+}]
 verdict constrained - [llength $loose] 0 [expr {![llength $loose] && ![llength $warnings]}] $level/flat/$mode/constrained \
-  [string trim "[llength $loose] endpoints without a constraint [lrange $loose 0 3] [lrange $warnings 0 2]"]
+  [string trim "[llength $loose] endpoints without a constraint [lrange $loose 0 3] [lrange $warnings 0 2], $spare_clocks spare flop clocks tied low"]
 
 # slack
 # Each endpoint counts once, with its worst slack over the path groups.
@@ -377,18 +384,22 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
     }
   }
 
-  # core across both levels
+  # core across both levels, SRAM clock pins included
   if {$clock eq "core"} {
-    append clocks_report [format "  skew %.1f ps (late only %.1f, late max minus early min %.1f), %d registers in the partitions\n" \
-      [expr {$mid_max - $mid_min}] [expr {$late_max - $late_min}] [expr {$late_max - $early_min}] \
-      [llength [dict keys [subset $times {^u_port\d/}]]]]
-    verdict core_skew $clock [format "%.1f ps" [expr {$mid_max - $mid_min}]] 120 [expr {$mid_max - $mid_min <= 120}] \
-      $level/clocks/core_skew [format "%d registers, mid %.1f to %.1f ps" [dict size $times] $mid_min $mid_max]
     set memories [arrivals [get_clocks $clock] 1]
+    set core_min $mid_min
+    set core_max $mid_max
     if {[dict size $memories]} {
       lassign [spread $memories 2] low high
-      append clocks_report [format "  SRAM clock pins      %d, mid %7.1f..%7.1f ps, not counted above\n" [dict size $memories] $low $high]
+      set core_min [expr {min($core_min, $low)}]
+      set core_max [expr {max($core_max, $high)}]
+      append clocks_report [format "  SRAM clock pins      %d, mid %7.1f..%7.1f ps\n" [dict size $memories] $low $high]
     }
+    append clocks_report [format "  skew %.1f ps with the SRAM clock pins (registers alone %.1f, late only %.1f, late max minus early min %.1f), %d registers in the partitions\n" \
+      [expr {$core_max - $core_min}] [expr {$mid_max - $mid_min}] [expr {$late_max - $late_min}] [expr {$late_max - $early_min}] \
+      [llength [dict keys [subset $times {^u_port\d/}]]]]
+    verdict core_skew $clock [format "%.1f ps" [expr {$core_max - $core_min}]] 120 [expr {$core_max - $core_min <= 120}] \
+      $level/clocks/core_skew [format "%d registers and %d SRAM clock pins, mid %.1f to %.1f ps" [dict size $times] [dict size $memories] $core_min $core_max]
   }
 
   # insertion from the top pin
@@ -433,7 +444,9 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
       if {$missing} {
         append clocks_report "  $missing port registers without a rising-edge arrival of $clock\n"
       }
-      verdict port_spread $clock [format "%.1f ps" [lindex $far 1]] 25 [expr {[lindex $far 1] <= 25 && !$missing}] \
+      # five sixths of sign-off's window of 5% of the period: 25 ps for the functional clocks, 200 ps for scan
+      set window [expr {$clock eq "scan" ? 200 : 25}]
+      verdict port_spread $clock [format "%.1f ps" [lindex $far 1]] $window [expr {[lindex $far 1] <= $window && !$missing}] \
         $level/clocks/port_spread/$clock [format "%d registers, mid %.1f to %.1f ps about a mean of %.1f, worst %s" \
         [dict size $ported] $low $high $mid_mean [lindex $far 0]]
     }

@@ -67,6 +67,8 @@ export DONT_BUFFER_PORTS = 1
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PORT_FLOW_DIR)/strips_release.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/scan_enable_tree.tcl
+# spare cells for metal-only changes, a group of five for each 1/SPARE_SHARE logic cells
+export SPARE_SHARE = 0.01
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -77,5 +79,11 @@ export HOLD_SLACK_MARGIN = 10
 # clock tree, repaired against the propagated clocks afterwards
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+
+# each mode's own constraints at SS and FF, repaired together on the routed layout, with margins
+# for the difference between the router's extraction and sign-off's (runs/009)
+export ECO_MODES = func_400g func_4x100g scan_shift
+export ECO_SETUP_MARGIN = 6
+export ECO_HOLD_MARGIN = 4
 
 export NUM_CORES = 8

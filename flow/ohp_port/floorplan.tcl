@@ -2,10 +2,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::env(NOTCH_AREA) notch_llx notch_lly notch_urx notch_ury
 
-# notch rows cut around the keep-out
+# notch rows cut around the keep-out, with the row below the notch
+# That row is cut across the notch's width too, so that the rail on the notch's lower edge stops
+# at its sides and the notch carries no supply wiring below M5.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_lly * $dbu || [$box yMin] >= $notch_ury * $dbu} {
+  if {[$box yMax] <= $notch_lly * $dbu - $row_height || [$box yMin] >= $notch_ury * $dbu} {
     continue
   }
   set name [$row getName]
@@ -28,11 +31,8 @@ foreach row [$block getRows] {
 }
 
 # no cells and no routing below M5 in the notch
-# The routing obstructions start half a row up, because the rails of the row below the notch
-# lie on its lower edge and their via stacks to the straps would otherwise be left out there.
 set notch [list $notch_llx $notch_lly $notch_urx $notch_ury]
 create_blockage -region $notch
-set wiring_notch [list $notch_llx [expr {$notch_lly + 0.135}] $notch_urx $notch_ury]
 foreach layer {M1 M2 M3 M4} {
-  create_obstruction -region $wiring_notch -layer $layer
+  create_obstruction -region $notch -layer $layer
 }

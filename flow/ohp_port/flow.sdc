@@ -10,12 +10,6 @@ unset_path_exceptions -hold -from [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival rxp] -min 0 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival core] -min 0 -add_delay [get_ports scan_in*]
 
-# the group arm inputs land on synchronizers in the slice clocks, so only the shift mode checks
-# their hold. It launches them at the mean arrival of all five trees, which the flow does not
-# build, and the routed partition missed that hold by up to 5 ps where the slice clocks' mean
-# stood in, so the launch is taken 15 ps before that mean here.
-set_input_delay {*}[at_mean_arrival rxp] -min -15 -add_delay [get_ports grp_*_arm]
-
 # the mode pin is left free, so that the flow times both rotations and the pin's own fanout,
 # which the scan shift mode bounds to one core period
 unset_case_analysis [get_ports rx_mode_400g]

@@ -51,7 +51,9 @@ export KEEPOUT_AREA := $(shell awk 'BEGIN { \
 # Every channel is as wide as allowed, because the partitions close M1 to M6 over themselves and
 # all wiring between the west strip and the east region runs through the channels.
 PORT_CHANNEL_MIDDLE := 12
-PORT_CHANNEL := 12
+# The outer channels stand 50 nm inside the limit, because the partitions then move by up to
+# 30 nm onto the top's tracks.
+PORT_CHANNEL := 11.95
 export PORT_X := $(WEST_STRIP)
 export PORT_WIDTH PORT_HEIGHT
 export PORT_ROWS := $(shell awk 'BEGIN { \
@@ -88,13 +90,19 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 export SCAN_CHAINS = 4
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
-export SCAN_OUTPUT_CELL = BUFx2_ASAP7_75t_R
+# The chain outputs drive the south pins over long wires, and their drivers keep their size
+# against repair, so they are as strong as the partition's.
+export SCAN_OUTPUT_CELL = BUFx6f_ASAP7_75t_L
 export SCAN_INPUT_CELL = BUFx2_ASAP7_75t_R
 export SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 export LONG_NET_SPAN = 60
 export LONG_NET_LAYERS = M5-M7
+# spare cells for metal-only changes, a group of five for each 1/SPARE_SHARE logic cells
+# The trees, repair and hold buffers add about 70% to the top's cells after the spares go in
+# (runs/008: 32,429 synthesized, 55,515 routed), so its share is larger for about 1% at the end.
+export SPARE_SHARE = 0.017
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 # Placement leaves the netlist alone while the cells still move, because buffers that it adds
 # early stay on nets that end short, and repair buffers each net once its cells stand.
@@ -108,9 +116,15 @@ export HOLD_SLACK_MARGIN = 10
 # clock tree with the SRAMs on the register tree, repaired against the propagated clocks afterwards
 # The skew is bounded, because every register on a port path has to stand within 25 ps of its
 # clock's mean arrival and the tree builder would otherwise spend skew on timing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# each mode's own constraints at SS and FF, repaired together on the routed layout, with margins
+# for the difference between the router's extraction and sign-off's (runs/009)
+export ECO_MODES = func_400g func_4x100g scan_shift
+export ECO_SETUP_MARGIN = 6
+export ECO_HOLD_MARGIN = 4
 
 export NUM_CORES = 8

@@ -153,3 +153,23 @@ dict for {port inst} $partitions {
   }
   puts "west strip $port: $members cells"
 }
+
+# register block beside the middle of the column
+# It reads and writes all four partitions over reg_*, whose pins stand on the column's east
+# edge, so its wires to P0 and P3 are of equal length here. Left to itself, the placer put it
+# beside P3 and the ring controller, 200 um from P0's pins.
+set column_east [expr {round(($::env(PORT_X) + $::env(PORT_WIDTH)) * $dbu)}]
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set half_height [expr {round(20 * $dbu)}]
+set region [odb::dbRegion_create $block register_block]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $column_east [expr {$middle - $half_height}] [expr {$column_east + round(40 * $dbu)}] [expr {$middle + $half_height}]
+set group [odb::dbGroup_create $region register_block]
+set members 0
+foreach cell [$block getInsts] {
+  if {[string match u_regs.* [$cell getName]]} {
+    $group addInst $cell
+    incr members
+  }
+}
+puts "register block: $members cells"

@@ -10,14 +10,3 @@ unset_case_analysis [get_ports scan_en]
 set_max_delay 500 -ignore_clock_latency -to [get_pins u_port?/reg_rounds*]
 set_max_delay 500 -ignore_clock_latency -to [get_pins u_port?/grp_l*_arm]
 set_max_delay 500 -ignore_clock_latency -from [get_ports scan_in*] -to [get_pins u_port?/scan_in*]
-
-# ring inputs in shift
-# In shift the ring registers take the scan clock up to 52 ps before the mean of the top's
-# registers, against which the ring inputs are timed with no minimum delay, so the flow asks for
-# that much more delay on them here, where the ring's own budget leaves over a nanosecond.
-set_input_delay {*}$ring -min -100 [get_ports ring_in_*]
-
-# lane register scan links in shift
-# In shift both gates of every slice mux pass the scan clock, by paths up to 20 ps apart that the
-# functional clocks never show, so the chain links between lane registers keep 25 ps more hold.
-set_min_delay 25 -to [get_pins lane_data_*/SI]

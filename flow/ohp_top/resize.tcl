@@ -24,7 +24,9 @@ foreach term [$block getBTerms] {
   }
   if {$unbuffered} {
     set cell [expr {[$net getSigType] eq "CLOCK" ? "BUFx12f_ASAP7_75t_R" : "BUFx4f_ASAP7_75t_R"}]
-    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    # later repair takes a buffer on a static input out again as redundant
+    set_dont_touch $buffer
     incr port_buffers
   }
 }

@@ -10,7 +10,7 @@ TOP_FLOW = $(call layout_flow,$(TOP_WORK),$(TOP_RESULTS),$(TOP_CONFIG),$(TOP_NET
 # the synthesized netlist, the partition's views and the outline arithmetic of both levels
 TOP_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) constraints/ohp_top_func_400g.sdc \
   $(filter-out %/image.tcl %/report_modes.tcl,$(sort $(wildcard flow/ohp_top/*.tcl))) flow/ohp_top/config.mk \
-  $(filter-out %.py %/image.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk \
+  $(filter-out %.py %/image.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk tools/eco_modes.tcl \
   $(filter-out %_typical.lib,$(PORT_VIEW_FILES))
 $(eval $(call content_stamp,$(TOP_WORK)/inputs.sha256,$(TOP_INPUTS)))
 
@@ -35,6 +35,7 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_FLOW) finish
+	python3 scripts/gds_fixed_dates.py $(TOP_RESULTS)/6_final.gds
 
 # stage timing at one corner, one session for each functional mode
 TOP_PLACED ?= 3_place
@@ -66,24 +67,5 @@ $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.sha256 | top-final
 	    ABSTRACT_DIR=$(TOP_VIEWS) || exit 1; \
 	done
 
-.PHONY: top-views handoff
+.PHONY: top-views
 top-views: $(TOP_VIEW_FILES)
-
-# hand-off views of both levels: layout, abstract, timing views per corner, netlist, parasitics,
-# scan chains and the constraints of each mode
-HANDOFF := build/handoff
-HANDOFF_MODES := func_400g func_4x100g scan_shift
-handoff: port-views top-views
-	rm -rf $(HANDOFF)
-	for level in ohp_port ohp_top; do \
-	  case $$level in ohp_port) results=$(PORT_RESULTS); views=$(PORT_VIEWS);; *) results=$(TOP_RESULTS); views=$(TOP_VIEWS);; esac; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $$results/scan_chains.txt $(HANDOFF)/$$level/$${level}_scan_chains.txt; \
-	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_fast.lib $$views/$${level}_typical.lib $(HANDOFF)/$$level/; \
-	  for mode in $(HANDOFF_MODES); do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
-	  (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256); \
-	done
-	ls -l $(HANDOFF)/*
