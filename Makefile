@@ -13,9 +13,9 @@ all: top-final
 # the partition's layout from the place-and-route include and the top's from its own
 -include tools/tools.mk
 include tools/pnr.mk
-include flow/ohp_top/top.mk
-include tools/scan_shift.mk tools/reset_x.mk tools/flat.mk
-include scripts/ir_sum.mk
+include flow/ohp_top/top.mk flow/handoff.mk
+include tools/scan_shift.mk tools/reset_x.mk tools/flat.mk tools/clock_mux.mk tools/latency.mk
+include scripts/ir_sum.mk scripts/view_accuracy.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module ohp_top scripts/lint_kit.vlt \
@@ -38,7 +38,15 @@ top-check: $(TOP_RESULTS)/$(TOP_PLACED).def
 	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	python3 scripts/check_slvt.py $<
 
-checks: port-check top-check
+# spare cells of each placed level, with the faults that their check must catch
+.PHONY: spare-check
+spare-check: $(PORT_RESULTS)/$(PORT_PLACED).odb $(TOP_RESULTS)/$(TOP_PLACED).odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_test.tcl RUN_LOG_NAME_STEM=spare_test \
+	  SPARE_TEST_DB=$(PORT_RESULTS)/$(PORT_PLACED).odb SPARE_TEST_CHAINS=$(PORT_RESULTS)/scan_chains.txt SPARE_TEST_FAULTS=1
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_test.tcl RUN_LOG_NAME_STEM=spare_test \
+	  SPARE_TEST_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb SPARE_TEST_CHAINS=$(TOP_RESULTS)/scan_chains.txt SPARE_TEST_FAULTS=1
+
+checks: port-check top-check spare-check
 
 $(PORT_RESULTS)/$(PORT_PLACED).odb: port-place
 $(TOP_RESULTS)/$(TOP_PLACED).odb: top-place
@@ -92,7 +100,7 @@ images: $(IMAGE_DEFS)
 # every level to GDS with the project's own checks, then sign-off itself, one level at a time,
 # and the summed IR drop of both runs, going on past a failure so that every check reports
 .PHONY: own-checks
-own-checks: checks port-flow-check top-flow-check own-simulations own-timing
+own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad
 
 signoff: port-views top-final
 	status=0; \
@@ -106,7 +114,7 @@ signoff: port-views top-final
 # four-state run after reset, each with its bad inputs
 .PHONY: own-simulations
 own-simulations: top-final
-	$(MAKE) scan-shift scan-shift-bad reset-x
+	$(MAKE) scan-shift scan-shift-bad reset-x lane-latency lane-latency-fault
 
 # flat timing across the hierarchy on the routed pair, its bad inputs, and the summed IR check's
 # own cases

@@ -8,13 +8,15 @@ module cell_delay #(
   timeunit 1ps;
   timeprecision 1fs;
 
+  real rise = RISE;
+  real fall = FALL;
   realtime due;
   realtime last_due;
 
   // An edge is never scheduled ahead of the one before it. A pulse shorter than the rise and
   // fall difference then reaches the output with zero width, where the checker sees it.
   always @(in) begin
-    due = $realtime + ((in === 1'b1) ? RISE : FALL);
+    due = $realtime + ((in === 1'b1) ? rise : fall);
     if (due < last_due)
       due = last_due;
     last_due = due;
@@ -31,6 +33,7 @@ endmodule
 
 // Delays are the SS RVT Liberty values (0.63 V, 100 C) at 5.76 fF load, with 80 ps input
 // slew, or 20 ps on AO22x2, whose inputs come from pins. One figure stands for every arc of a pin.
+// With a layout's delays the bench writes each delay, and the clock gate takes layout_clk.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -40,14 +43,24 @@ module ICGx1_ASAP7_75t_R (
   timeunit 1ps;
   timeprecision 1fs;
 
+  bit timed = 1'b0;
+  logic layout_clk;
+  logic clock;
+  logic enable;
+  logic enable_delayed;
   logic enabled;
   logic gated;
 
-  always_latch
-    if (!CLK)
-      enabled <= ENA | SE;
+  cell_delay u_enable_delay (.in(ENA), .out(enable_delayed));
 
-  assign gated = CLK & enabled;
+  assign clock = timed ? layout_clk : CLK;
+  assign enable = timed ? enable_delayed : ENA;
+
+  always_latch
+    if (!clock)
+      enabled <= enable | SE;
+
+  assign gated = clock & enabled;
 
   cell_delay #(.RISE(66.4), .FALL(61.5)) u_delay (.in(gated), .out(GCLK));
 endmodule

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+import hashlib
+import os
+import re
+import sys
+from pathlib import Path
+
+
+def replace(path, data):
+    # a new file in place of the old one, so that a hard-linked original stays whole
+    fresh = path.with_name(path.name + ".damaged")
+    fresh.write_bytes(data)
+    os.replace(fresh, path)
+
+
+def relist(folder, path):
+    manifest = folder / "MANIFEST.sha256"
+    name = str(path.relative_to(folder))
+    digest = hashlib.sha256(path.read_bytes()).hexdigest()
+    lines = [f"{digest}  {name}" if line.endswith(f"  {name}") else line for line in manifest.read_text().splitlines()]
+    replace(manifest, ("\n".join(lines) + "\n").encode())
+
+
+def flip_byte(data):
+    middle = len(data) // 2
+    return data[:middle] + bytes([data[middle] ^ 0x01]) + data[middle + 1:]
+
+
+def drop_group(text, header):
+    start = text.index(header)
+    depth = 0
+    for at in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            return text[:text.rindex("\n", 0, start) + 1] + text[text.index("\n", at) + 1:]
+    raise ValueError(f"{header} never closes")
+
+
+def main():
+    case, folder = sys.argv[1], Path(sys.argv[2])
+    if case == "gds_byte":
+        path = folder / "ohp_top/ohp_top.gds"
+        replace(path, flip_byte(path.read_bytes()))
+        relist(folder, path)
+    elif case == "lib_pin":
+        path = folder / "ohp_port/ohp_port_typical.lib"
+        replace(path, drop_group(path.read_text(), 'pin("reg_rdata[5]")').encode())
+        relist(folder, path)
+    elif case == "lef_direction":
+        path = folder / "ohp_port/ohp_port.lef"
+        text, count = re.subn(r"(PIN core_rst_n\n\s+DIRECTION )INPUT", r"\1OUTPUT", path.read_text())
+        assert count == 1, "core_rst_n has no input direction to turn"
+        replace(path, text.encode())
+        relist(folder, path)
+    elif case == "netlist_port":
+        path = folder / "ohp_port/ohp_port.v"
+        text, count = re.subn(r"(?m)^\s*output txs_l0_locked;\n", "", path.read_text())
+        assert count == 1, "txs_l0_locked is not declared"
+        replace(path, text.encode())
+        relist(folder, path)
+    elif case == "missing_file":
+        (folder / "ohp_top/ohp_top_scan_chains.txt").unlink()
+    elif case == "manifest_byte":
+        path = folder / "ohp_port/ohp_port_func_4x100g_fast.sdc"
+        replace(path, path.read_bytes().replace(b"Created by write_sdc", b"Created by write_sdC", 1))
+    elif case == "empty_spef":
+        path = folder / "ohp_port/ohp_port_fast.spef"
+        replace(path, b"")
+        relist(folder, path)
+    elif case == "physical_dropped":
+        path = folder / "ohp_top/ohp_top_physical.v"
+        replace(path, (folder / "ohp_top/ohp_top.v").read_bytes())
+        relist(folder, path)
+    elif case == "sdc_procedures":
+        path = folder / "ohp_port/ohp_port_func_400g_slow.sdc"
+        replace(path, path.read_bytes() + b"source /opt/signoff/sdc.tcl\n")
+        relist(folder, path)
+    elif case == "source_gds":
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "6_final.gds").write_bytes(flip_byte(Path(sys.argv[3]).read_bytes()))
+    else:
+        sys.exit(f"handoff_damage.py: unknown case {case}")
+
+
+if __name__ == "__main__":
+    main()
