@@ -1,0 +1,93 @@
+OPENROAD_EXE ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+# slack of the partition's boundary paths, timed at the top on the partition's views and flat
+# through its netlist, one session for each level, mode and corner
+# The routed results, views and constraints are copied first, since they can change meanwhile.
+VIEW_ACCURACY_DIR := $(CURDIR)/build/viewacc
+VIEW_ACCURACY_IN := $(VIEW_ACCURACY_DIR)/in
+VIEW_ACCURACY_PORT_RESULTS ?= $(PORT_RESULTS)
+VIEW_ACCURACY_TOP_RESULTS ?= $(TOP_RESULTS)
+VIEW_ACCURACY_PORT_VIEWS ?= $(PORT_VIEWS)
+VIEW_ACCURACY_GROUPS ?= $(CURDIR)/scripts/view_accuracy_groups.txt
+VIEW_ACCURACY_MODES ?= func_400g func_4x100g scan_shift
+VIEW_ACCURACY_CORNERS ?= slow fast
+VIEW_ACCURACY_THREADS ?= 4
+VIEW_ACCURACY_SOURCE ?= the layouts in build/ohp_port and build/ohp_top
+
+# $(call view_accuracy_session,LEVEL,MODE,CORNER,OUT,other settings): one session, writing
+# OUT/LEVEL_MODE_CORNER.pins and .log
+define view_accuracy_session
+	VIEW_ACCURACY_LEVEL=$(1) VIEW_ACCURACY_MODE=$(2) VIEW_ACCURACY_CORNER=$(3) VIEW_ACCURACY_OUT=$(4) \
+	VIEW_ACCURACY_GROUPS=$(VIEW_ACCURACY_GROUPS) VIEW_ACCURACY_PORT_VIEWS=$(VIEW_ACCURACY_IN)/views \
+	VIEW_ACCURACY_PORT_NETLIST=$(VIEW_ACCURACY_IN)/port/6_final.v VIEW_ACCURACY_PORT_SPEF=$(VIEW_ACCURACY_IN)/port/6_final.spef \
+	VIEW_ACCURACY_TOP_NETLIST=$(VIEW_ACCURACY_IN)/top/6_final.v VIEW_ACCURACY_TOP_SPEF=$(VIEW_ACCURACY_IN)/top/6_final.spef \
+	VIEW_ACCURACY_FLAT_SDC=$(VIEW_ACCURACY_IN)/constraints/flat_top.sdc VIEW_ACCURACY_CONSTRAINTS=$(VIEW_ACCURACY_IN)/constraints \
+	FLOW_HOME=$(FLOW_HOME) $(5) \
+	  $(OPENROAD_EXE) -threads $(VIEW_ACCURACY_THREADS) -no_splash -exit $(CURDIR)/scripts/view_accuracy.tcl \
+	  > $(4)/$(1)_$(2)_$(3).log 2>&1
+endef
+
+.PHONY: view-accuracy-inputs view-accuracy view-accuracy-doc view-accuracy-bad
+view-accuracy-inputs:
+	rm -rf $(VIEW_ACCURACY_IN)
+	mkdir -p $(addprefix $(VIEW_ACCURACY_IN)/,port top views constraints)
+	cp $(VIEW_ACCURACY_PORT_RESULTS)/6_final.v $(VIEW_ACCURACY_PORT_RESULTS)/6_final.spef $(VIEW_ACCURACY_IN)/port/
+	cp $(VIEW_ACCURACY_TOP_RESULTS)/6_final.v $(VIEW_ACCURACY_TOP_RESULTS)/6_final.spef $(VIEW_ACCURACY_IN)/top/
+	cp $(foreach corner,$(VIEW_ACCURACY_CORNERS),$(VIEW_ACCURACY_PORT_VIEWS)/ohp_port_$(corner).lib) $(VIEW_ACCURACY_IN)/views/
+	cp $(foreach mode,$(VIEW_ACCURACY_MODES),constraints/ohp_top_$(mode).sdc) scripts/flat_top.sdc $(VIEW_ACCURACY_IN)/constraints/
+	cd $(VIEW_ACCURACY_IN) && sha256sum port/* top/* views/* constraints/* > inputs.sha256
+
+# Every session runs, and the table is written from whatever they left. The table fails on a
+# session without results and on a group without a setup or hold path at either level.
+view-accuracy: view-accuracy-inputs
+	rm -f $(VIEW_ACCURACY_DIR)/*.pins $(VIEW_ACCURACY_DIR)/*.log
+	status=0; \
+	for corner in $(VIEW_ACCURACY_CORNERS); do \
+	  for mode in $(VIEW_ACCURACY_MODES); do \
+	    for level in views flat; do \
+	      $(call view_accuracy_session,$${level},$${mode},$${corner},$(VIEW_ACCURACY_DIR)) || status=1; \
+	      tail -n 1 $(VIEW_ACCURACY_DIR)/$${level}_$${mode}_$$corner.log; \
+	    done; \
+	  done; \
+	done; \
+	python3 scripts/view_accuracy_table.py --sessions $(VIEW_ACCURACY_DIR) --groups $(VIEW_ACCURACY_GROUPS) \
+	  --modes $(VIEW_ACCURACY_MODES) --corners $(VIEW_ACCURACY_CORNERS) --inputs $(VIEW_ACCURACY_IN)/inputs.sha256 \
+	  --source "$(VIEW_ACCURACY_SOURCE)" --out $(VIEW_ACCURACY_DIR)/table.txt || status=1; \
+	exit $$status
+
+view-accuracy-doc: view-accuracy
+	python3 scripts/view_accuracy_rst.py $(VIEW_ACCURACY_DIR)/table.txt doc/timing_views.rst
+
+# bad inputs, each of which must fail on its own group: a pin pattern that matches nothing, and
+# a group whose only pin is held by case analysis, so that no path runs through it
+# The table is then written from the first case alone and must fail, and the document must
+# refuse that table.
+VIEW_ACCURACY_BAD := $(VIEW_ACCURACY_DIR)/bad
+VIEW_ACCURACY_BAD_CASES := unmatched untimed
+view_accuracy_bad_unmatched := no partition pin matches
+view_accuracy_bad_untimed := no setup path
+
+view-accuracy-bad: view-accuracy-inputs
+	rm -rf $(VIEW_ACCURACY_BAD)
+	mkdir -p $(addprefix $(VIEW_ACCURACY_BAD)/,$(VIEW_ACCURACY_BAD_CASES))
+	status=0; \
+	$(foreach case,$(VIEW_ACCURACY_BAD_CASES),\
+	  if $(call view_accuracy_session,views,func_400g,slow,$(VIEW_ACCURACY_BAD)/$(case),\
+	       VIEW_ACCURACY_GROUPS=$(CURDIR)/tests/cases/view_accuracy_$(case).txt); then \
+	    echo "$(case): passed, but must fail"; status=1; \
+	  else \
+	    line=$$(grep -h '^view_accuracy: FAIL .*$(view_accuracy_bad_$(case))' $(VIEW_ACCURACY_BAD)/$(case)/views_func_400g_slow.log) && \
+	      echo "$(case): $$line" || { echo "$(case): failed, but not on its group"; status=1; }; \
+	  fi;) \
+	if python3 scripts/view_accuracy_table.py --sessions $(VIEW_ACCURACY_BAD)/unmatched \
+	     --groups $(CURDIR)/tests/cases/view_accuracy_unmatched.txt --modes func_400g --corners slow \
+	     --inputs $(VIEW_ACCURACY_IN)/inputs.sha256 --source "bad input" --out $(VIEW_ACCURACY_BAD)/table.txt; then \
+	  echo "table: passed, but must fail"; status=1; \
+	else \
+	  echo "table: failed as it must"; \
+	fi; \
+	if python3 scripts/view_accuracy_rst.py $(VIEW_ACCURACY_BAD)/table.txt $(VIEW_ACCURACY_BAD)/timing_views.rst; then \
+	  echo "document: written from a failed table"; status=1; \
+	fi; \
+	exit $$status
