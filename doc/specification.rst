@@ -28,19 +28,19 @@ Levels and units
      - Module
      - Copies
      - Contents
-     - Cells (estimate)
+     - Cells, synthesized / placed / routed (runs/008)
    * - top
      - ``ohp_top``
      - 1
      - four partitions, 16 SRAMs, slice clock muxes and test clock muxes, lane
        input registers, management buffer and readout, ring controller and
        registers, group alignment, output stages
-     - 25,000 of its own
+     - 32,429 / 42,624 / 55,515 of its own
    * - partition
      - ``ohp_port``
      - 4, hardened once
      - reset synchronizers, rotator, PHY lock, four slices, register interface
-     - 70,000 each
+     - 27,149 / 28,805 / 29,479 each
    * - slice
      - ``ohp_slice``
      - 4 per partition
@@ -48,12 +48,16 @@ Levels and units
        tagging, management extraction, CDC FIFO
      -
 
-The design holds about 305,000 placed cells. The partition parameter ``LANES``
-sets the number of lanes and slices per partition. It is 4 as planned and
-accepted from 2 to 4. It is fixed after the first synthesis so that a partition
-comes nearest 70,000 cells while staying within what one sign-off run can take
-on the build machine (about 110,000 synthesized cells). 400G mode needs
-``LANES`` = 4. The top has one SRAM per instance, so it holds 4 × ``LANES`` SRAMs.
+The design holds about 173,000 routed cells (4 × 29,479 + 55,515 in runs/008).
+The partition parameter ``LANES`` sets the number of lanes and slices per
+partition and is accepted from 2 to 4. It is 4, the only value that carries
+400G mode. The first estimate of 70,000 cells per partition and 25,000 for the
+top's own logic, at 0.10 um² a cell, was corrected after the first synthesis
+(runs/001), in which a partition came out at about 27,000 cells. The size was
+corrected in this document, and the design was not padded to meet the
+estimate. A partition stays far within what one sign-off run can take on the
+build machine (about 110,000 synthesized cells). The top has one SRAM per
+instance, so it holds 4 × ``LANES`` SRAMs.
 
 SRAMs are ``fakeram_256x64`` macros (16.72 × 42 um, signal pins on the west edge
 on M4, typical Liberty only) behind the wrapper ``ohp_sram``. Clock gates
@@ -845,7 +849,7 @@ about its middle row. A west strip of 12 um between the die edge and the
 partitions holds the lane input registers and buffers, the slice and test clock
 muxes and the buffers of the port reset pins, beside the pins of each partition.
 The plan's 6 um strip left 1,545 router violations in the first routed top
-(run record 004), so the strip was widened to 12 um. All three channels between
+(runs/004), so the strip was widened to 12 um. All three channels between
 partitions are 12 um, and the middle one must be, so that the two notches and
 the channel cover the keep-out and its halo.
 
@@ -861,11 +865,39 @@ west end and the FIFO and CORE logic at the east end.
 Outlines
 --------
 
-The outlines below are estimates from the planned cell counts at 0.10 um² per
-cell. The first synthesis replaces them with real figures, and the die area
-becomes a goal at RTL freeze. Partition utilization is measured as cells over
-the partition core less the notch. Top utilization is measured as partitions,
-SRAMs and top cells over the core less the keep-out.
+The outlines are frozen with the RTL (commit fa84268). They follow from the
+placed cell areas of the layouts in runs/008, as the floorplan check measures
+them, so that scan flops, port buffers and placement repair are counted.
+Partition utilization is measured as cells over the partition core less the
+notch. Top utilization is measured as partitions, SRAMs and top cells over the
+core less the keep-out. The die area goals are at most 8,625 um² for the
+partition and 88,200 um² for the top. The layouts of runs/008 were built on
+the earlier outlines of 131.76 × 65.88 um and 268.82 × 336.03 um, which exceed
+these goals.
+
+A placed partition cell averages 0.18 um² (5,177 um² over 28,805 cells),
+against the 0.10 um² of the first estimate.
+
+For the partition, with the core margin m = 1.08 um, the placed cell area A,
+the utilization u = 0.68 and the 42 × 15 um notch, the core height h − 2m and
+width 2h − 2m satisfy (2h − 2m)(h − 2m) − 42(15 − m) = A / u, so
+
+.. code-block:: text
+
+   k = A / u + 42 (15 − m)
+   h = (6m + sqrt(4m² + 8k)) / 4
+   n = round((h − 2m) / 0.27)
+   height = 0.27 n + 2m,  width = 2 × height
+
+For the top, with the aspect a = 1.25, the same margin m and the core area
+C = (4 P + 16 S + T) / 0.62 + 40², where P is the partition outline, S the SRAM
+and T the top's own placed cells, the core (w − 2m)(aw − 2m) = C gives
+
+.. code-block:: text
+
+   b = 2m (a + 1)
+   w = (b + sqrt(b² − 4a (4m² − C))) / (2a)
+   height = a w
 
 .. list-table::
    :header-rows: 1
@@ -874,60 +906,67 @@ SRAMs and top cells over the core less the keep-out.
    * - Item
      - Value
      - Basis
-   * - partition cell area
-     - 7,000 um²
-     - 70,000 cells at 0.10 um²
-   * - partition placeable area
-     - 10,294 um²
-     - 7,000 / 0.68
+   * - partition placed cell area
+     - 5,177 um²
+     - runs/008, floorplan check
+   * - partition core less the notch, target
+     - 7,613 um²
+     - 5,177 / 0.68
    * - notch
-     - 630 um²
-     - 42 × 15 um
+     - 590 um² in the core
+     - 42.07 × 14.04 um below the core's upper edge
+   * - partition rows
+     - 235
+     - h = 65.645 um, (h − 2.16) / 0.27 = 235.1
    * - partition outline
-     - 10,924 um², 147.8 × 73.9 um
-     - 2:1
+     - 131.22 × 65.61 um, 8,609 um²
+     - 2:1, utilization 68.1% (5,177 / 7,599)
    * - four partitions
-     - 43,697 um²
-     -
+     - 34,437 um²
+     - 4 × 8,609.34 um²
    * - 16 SRAMs
      - 11,236 um²
-     - 16.72 × 42 um each
-   * - top cells
-     - 2,500 um²
-     - 25,000 cells at 0.10 um²
+     - 16.72 × 42 um each (702.24 um²)
+   * - top placed cells
+     - 6,881 um²
+     - runs/008, floorplan check
    * - core less keep-out
-     - 92,633 um²
-     - 57,433 um² / 0.62
+     - 84,765 um²
+     - 52,554 um² / 0.62, utilization 62.0%
+   * - top core
+     - 86,365 um², 262.637 × 328.836 um
+     - plus the 1,600 um² keep-out
    * - die
-     - 94,233 um², 274.6 × 343.2 um
-     - plus the 1,600 um² keep-out, 1.25:1
+     - 87,647 um², 264.797 × 330.996 um
+     - 1.25:1
 
-A trial synthesis of the present RTL (SS, RVT and LVT, before scan) gave
-27,525 cells and 4,089 um² for a partition, about 0.15 um² a cell, and
-12,461 cells for the top logic without the management buffer. The
-partition estimate is therefore high, and ``LANES`` stays at 4. The table is
-derived again from the first synthesis of each level, with scan flops counted.
+The column takes 4 × 65.61 + 3 × 12 = 298.44 um of the 330.996 um height,
+which leaves 16.278 um at the north and south edges. The lower edges of P0 to P3
+are at y = 16.278, 93.888, 171.498 and 249.108 um. The east region is
+264.797 − 12 − 131.22 = 121.577 um wide. Four SRAMs in a row take 66.88 um of
+it with five equal gaps of 10.94 um, and the gaps hold the channels at their
+pins and the output stage. The 336 fabric bits of one partition need 21.5 um of
+M6 tracks at full use (pitch 64 nm), about half of the 42 um over an SRAM row.
+The west strip holds 264 lane registers per partition, 96 um² as scan flops, in
+a 12 × 65.61 um band beside the partition.
 
-The column takes 4 × 73.9 + 3 × 12 = 331.6 um of the 343.2 um height, which
-leaves 5.8 um at the north and south edges. The east region is
-274.6 − 6 − 147.8 = 120.7 um wide. Four SRAMs in a row take 66.9 um of it, and
-the rest holds the channels at their pins and the output stage. The 336 fabric
-bits of one partition need 21.5 um of M6 tracks at full use (pitch 64 nm), about
-half of the 42 um over an SRAM row. The west strip holds 264 lane registers per
-partition, 96 um² as scan flops, in a 6 × 85.9 um band.
-
-Inside a partition the notch takes 630 um² out of the strip of slice 3. For equal
-placeable area per slice, slices 0 to 2 get strips 17.4 um high and slice 3 gets
-21.7 um (3h + h\ :sub:`3` = 73.9 and 147.8 h\ :sub:`3` − 630 = 147.8 h).
+Inside a partition the notch takes 590 um² out of the strip of slice 3. Each of
+slices 0 to 2 gets a quarter of the core less the notch, 1,899.75 um² or
+14.72 um of height, rounded to the nearest row, and slice 3 takes the rest.
+Slices 0 to 2 are therefore 14.85 um high (55 rows, 1,916.5 um²) and slice 3 is
+18.90 um high (70 rows, 1,849.4 um² outside the notch). The strips begin at
+y = 1.08, 15.93, 30.78 and 45.63 um, and slice 3 ends at the core's upper edge
+at 64.53 um.
 
 Keep-out and notch
 ------------------
 
 The chip's thermal and process monitor takes a 40 × 40 um keep-out centred 40%
 of the width from the west edge and halfway up, with no cells in it and no
-routing below M5. In die coordinates it spans x = 89.8 to 129.8 um and
-y = 151.6 to 191.6 um, which falls inside the partition column across the
-channel between P1 and P2.
+routing below M5. In die coordinates it spans x = 85.92 to 125.92 um and
+y = 145.50 to 185.50 um (0.4 × 264.797 ± 20 and 330.996 / 2 ± 20), which falls
+inside the partition column across the channel between P1 (upper edge at
+y = 159.498 um) and P2 (lower edge at y = 171.498 um).
 
 Each partition carries a notch on its north edge, with no rows, cells or
 routing below M5. The notch is the keep-out plus a 1 um halo, so it is 42 um
@@ -936,16 +975,30 @@ together they must cover 40 + 2 × 1 = 42 um of height. With the channel at its
 limit of 12 um each notch is (42 − 12) / 2 = 15 um high. The channel between P1
 and P2 is therefore exactly 12 um. A narrower channel would not leave room for
 the keep-out, and a wider one breaks the channel limit. The other two channels
-are 12 um as well, for symmetry. The notch spans x = 82.8 to 124.8 um from the
-partition's west edge (0.4 × 274.6 − 21 − 6). Partitions may cross the notch
-on M5 and M6. P0 and P3 carry the same notch unused, because the partition is
+are 12 um as well, for symmetry.
+
+In partition coordinates the notch spans x = 72.90 to 114.97 um and
+y = 50.49 to 65.61 um. Its west and east edges are 0.4 × 264.797 − 12 ∓ 21 um
+(72.919 and 114.919 um) rounded outward to the 0.054 um site grid, and its lower
+edge is rounded down to a row boundary. The notch is therefore 42.07 × 15.12 um,
+and the row below it is cut across the notch's width, so that no rail runs along
+the notch's lower edge and the M1 to M4 obstruction covers the whole notch. In
+the die the two notches and the channel span x = 84.90 to 126.97 um and
+y = 144.38 to 186.62 um, which leaves 1.02 um around the keep-out on the west
+side, 1.05 um on the east side and 1.12 um on the north and south sides. Partitions may cross the notch on M5 and
+M6. P0 and P3 carry the same notch unused, because the partition is
 hardened once.
 
 Pins
 ----
 
-Horizontal pin layers (M4, pitch 48 nm, and M6, pitch 64 nm) serve the west and
-east edges, and M5 (pitch 48 nm) serves the north and south edges.
+The top's west and east pins are on the horizontal layers M4 (pitch 48 nm) and
+M6 (pitch 64 nm), and its north and south pins on the vertical layers M5
+(pitch 48 nm) and M7 (pitch 64 nm). The partition's signal pins are on M4 at
+its west and east edges and on M5 at its south edge. The partition leaves M6
+out because a mirrored copy (P2 and P3) moves the M4 and M6 track grids by
+different steps, and the top can put only one of them on its own tracks. The
+pitch needed below is the edge length over the pin count.
 
 .. list-table::
    :header-rows: 1
@@ -961,45 +1014,92 @@ east edges, and M5 (pitch 48 nm) serves the north and south edges.
      - ``rx_p{P}_clk``, 4 lane clocks, 4 × 66 lane data, reset and mode, 271
        per port
      - 1,084
-     - 0.317 um on one layer, 0.63 um each on M4 and M6
+     - 0.305 um on one layer, 0.61 um each on M4 and M6
    * - top
      - east
      - 16 × (66 block + 16 client + valid + multiframe), ``core_clk``,
        ``core_rst_n``
      - 1,346
-     - 0.255 um on one layer, 0.51 um each on M4 and M6
+     - 0.246 um on one layer, 0.49 um each on M4 and M6
    * - top
      - north
      - 64 ``txs_*``, 8 group alarms, 72 ``mgt_*``, ``ring_clk``,
        ``ring_rst_n``, 53 ``ring_in_*``, 53 ``ring_out_*``, 4 node ID
      - 256
-     - 1.07 um on M5
+     - 1.03 um on one layer, 2.07 um each on M5 and M7
    * - top
      - south
      - ``scan_clk``, ``scan_en``, ``scan_mode``, 36 ``scan_in``, 36 ``scan_out``
      - 75
-     - 3.7 um on M5
+     - 3.53 um on one layer, 7.06 um each on M5 and M7
    * - partition
      - west
      - 4 lane clocks, 4 × 66 lane data, ``rx_rst_n``, ``rx_mode_400g``
      - 270
-     - 0.274 um on one layer, 0.55 um each on M4 and M6
+     - 0.243 um on M4 (5.1 tracks)
    * - partition
      - east
      - 4 × (86 ``fab_*`` + 4 ``txs_*`` + 3 ``grp_*``), 73 ``reg_*``, 10
        ``reg_rounds``, ``core_clk``, ``core_rst_n``
      - 457
-     - 0.162 um on one layer, 0.32 um each on M4 and M6
+     - 0.144 um on M4 (3.0 tracks)
    * - partition
      - south
      - ``scan_mode``, ``scan_en``, 8 ``scan_in``, 8 ``scan_out``
      - 18
-     - 8.2 um on M5
+     - 7.29 um on M5
 
-The top has 2,761 pins and a partition 745. The partition's east edge needs both
-M4 and M6, since one layer would leave only 3.4 M4 tracks per pin. All west and
-east pins therefore alternate between M4 and M6 at both levels, between the M6
-supply straps. Each port's pins stay within its partition's band.
+The top has 2,761 pins and a partition 745. The partition's east edge is the
+densest, with 3.0 M4 tracks per pin, and the pin placer keeps pins at least
+2 tracks apart. In the runs/008 layouts the partition has 727 pins on M4 and
+18 on M5, and the top has 1,424 on M4, 1,006 on M6, 196 on M5 and 135 on M7.
+Each port's pins stay within its partition's band, and in the partition the
+lane and fabric pins of each lane stay beside its slice strip.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. A group holds a NAND2x1, a NOR2x1, an
+INVx1, a BUFx2 and a scan flop SDFHx1, all RVT, side by side in one row, with a TIELOx1 cell of
+its own. Every input of the group, the flop's clock included, is tied low by that cell, and
+every output is left open. The number of groups is ``SPARE_SHARE`` of the level's logic cells
+at insertion, divided by five. The partition's share is 0.01. The top's is 0.017, because the
+clock trees, repair and hold buffers add about 70% to the top's cells after the spares go in
+(runs/008: 32,429 synthesized, 55,515 routed), so that both levels end near 1% of their cells.
+
+The groups are added after global placement, once the scan chains are stitched, so no spare
+flop is on a chain. The core is cut into square tiles that each hold one group's share of the
+row area. The tiles are visited row by row in alternating directions, and a group falls due
+whenever the row area passed reaches another share. It stands at the free row spot nearest the
+centre of the rows in its tile, so the groups follow the rows into the channels and the west
+strip in proportion to their area. Macros, placement blockages and routing obstructions take no
+spare cells, and the keep-out and the notch have no rows. The groups are legalized with the
+other cells.
+
+The gates, the tie cells and their nets are marked dont_touch, because repair otherwise splits
+each tie net and gives the pins ties of their own. The flops are not marked, since no step of
+the flow removes or rewires them. A metal-only change must clear dont_touch on the spare and its
+tie net before it reconnects a pin. Equivalence is proved with ``scan_en`` held at 0 and
+registers matched freely, so the spare flops add registers that no output sees.
+``make spare-check`` counts the groups, their ties and placement, checks that none is on a
+chain, and must catch seven planted faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Level
+     - Logic cells at insertion
+     - Groups
+     - Spare cells with ties
+   * - partition
+     - 27,882
+     - 56
+     - 336
+   * - top
+     - 32,448
+     - 110
+     - 660
 
 
 Timing budgets
@@ -1023,52 +1123,55 @@ Partition budgets
 -----------------
 
 The partition's budgets also count from the mean clock arrival of the
-partition. They are
-derived from the top's structure, with a DFFHQNx1 clock-to-output of 90 ps at SS
-(20 ps slew, 3 fF) and 34 ps at FF, repeated M5 and M6 wire at about 70 ps per
-100 um at SS, and port registers within 25 ps of their mean at both levels.
-The wire figure is an estimate until the first placed top.
+partition, and they are the same in both functional modes. The partition
+keeps the rest of the period after the budget and the setup uncertainty, and
+the last column gives that share.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 8 8 48
+   :widths: 30 10 8 8 44
 
    * - Ports
      - Clock
      - Max
      - Min
-     - Reasoning
+     - Inside the partition
    * - ``rx_l{L}_data`` in
      - receive
-     - 160 ps
+     - 200 ps
      - 0 ps
-     - Launched by the top's lane input register a few micrometres away. Late
-       launch 25 + clock-to-output 90 + buffer and wire 40 = 155 ps. Early
-       launch −25 + 34 = +9 ps, so 0 is safe. The partition keeps
-       639.93 − 19.2 − 160 = 460 ps for the pin to the rotator register.
-   * - ``reg_*``, ``grp_l{L}_arm`` in
+     - Launched by the top's lane input register beside the west pins. The
+       partition keeps 639.93 − 19.2 − 200 = 420.7 ps for the pin to the
+       rotator register.
+   * - ``reg_valid``, ``reg_write``, ``reg_address``, ``reg_wdata`` in
      - ``core``
-     - 380 ps
+     - 300 ps
      - 0 ps
-     - Launched by top registers up to 350 um away. 25 + 90 + 250 wire = 365 ps.
-       The partition keeps 625 − 18.75 − 380 = 226 ps, so it registers these
-       inputs before any logic (``grp_l{L}_arm`` enters a synchronizer).
-   * - ``fab_*``, ``txs_*``, ``grp_*`` pulses, ``reg_rvalid``, ``reg_rdata`` out
+     - The partition keeps 625 − 18.75 − 300 = 306.3 ps and registers these
+       inputs before any logic.
+   * - ``grp_l{L}_arm`` in
      - ``core``
-     - 380 ps
+     - 300 ps
      - 0 ps
-     - Captured by the top's output stage or a CORE unit up to 350 um away.
-       Wire 250 + late capture 25 + setup 30 = 305 ps plus margin. The
-       partition keeps 226 ps, so it drives each output straight from a
-       register (25 + 90 + 40 = 155 ps).
+     - The arm enters a synchronizer in the slice clock, so the path is a
+       crossing and is bounded to 625 ps including the input delay.
+   * - ``fab_*``, ``txs_*``, ``grp_l{L}_switch``, ``grp_l{L}_unarmed``,
+       ``reg_rvalid``, ``reg_rdata`` out
+     - ``core``
+     - 340 ps
+     - 0 ps
+     - The partition keeps 625 − 18.75 − 340 = 266.3 ps and drives each
+       output straight from a register.
    * - ``scan_in``, ``scan_out``
      - ``scan``
      - 1,000 ps
      - 0 ps
-     - Shift at 5 ns, at both levels.
+     - Shift at 5 ns, at both levels. The functional ports of both levels take
+       the same budget in ``scan_shift``.
 
 ``rx_rst_n`` and ``core_rst_n`` enter reset synchronizers and are constrained as
-crossings. ``rx_mode_400g`` is held by case analysis. ``reg_rounds`` is taken
+crossings. ``rx_mode_400g`` is held by case analysis in the functional modes
+and bounded as a crossing in ``scan_shift``. ``reg_rounds`` is taken
 only during port reset and is constrained as a crossing with that reason. The
 top reads the partition's timing model, so the real cross-boundary paths, hold
 included, are timed at the top and by the flat timing script.
@@ -1174,9 +1277,9 @@ each partition's measured internal latency.
      - 80 ps
      - 40 ps
    * - port registers about their clock's mean, SS and FF
-     - 25 ps
-     - 25 ps
-     - 25 ps
+     - 25 ps (200 ps for ``scan``)
+     - 25 ps (200 ps for ``scan``)
+     - 25 ps (200 ps for ``scan``)
 
 The top's receive share covers the input buffer, the test mux, the ICG and OR
 of the slice mux and the short run to the partition pin (about 150 ps at SS).
@@ -1184,7 +1287,10 @@ Its CORE share covers the test mux and a 250 um trunk from the middle of the eas
 edge to the farthest partition pin. The top's lane input registers are balanced
 to the partition's mean latency, so a lane register and the rotator register
 that takes its data are at most 50 ps apart. Sign-off allows port registers
-30 ps about the mean, and the 25 ps target leaves margin. The four slice muxes
+5% of the period about the mean, 30 ps in the functional clocks and 250 ps for
+``scan``, and the targets of five sixths of that window leave margin. The SRAM
+clock pins count in the CORE skew. Each SRAM clock pin has a buffer of its own
+beside it, which the tree builder balances as a branch of the core clock. The four slice muxes
 of a port sit together beside its clock pins, and the four slice trees are
 built to one target. The fabric, status and management output registers hang on
 one balanced CORE branch.
@@ -1200,10 +1306,11 @@ it together and the port budgets in shift, counted from that mean, hold. In
 shift both clock gates of a slice mux pass the shift clock, so the handshake
 between its enable synchronizers steers nothing and is not timed in that mode;
 the clock mux simulation checks that every slice clock follows ``scan_clk``
-with its enables scrambled. The flow's own constraints keep 25 ps more hold on
-the chain links between lane registers and 100 ps more minimum delay on the
-ring inputs, because the functional clocks do not show the two paths of a slice
-mux in shift or the ring registers' place in the shift clock's spread.
+with its enables scrambled. The shift mode's own hold is repaired on the
+routed layout, where each mode's constraints are timed together at SS and FF.
+The tree builder keeps the test muxes whole, since copies of them inside the
+core clock's tree would take the shift clock without the functional tree's
+balance above them.
 
 
 Power grid
@@ -1258,6 +1365,12 @@ inverted output, so chains invert. Shift runs at 200 MHz. ``scan_in[3:0]`` and
 ``scan_out[3:0]`` are the top's chains, and bit 4 + 8P + c is chain c of
 partition P.
 
+In the functional modes the links from the lockup latches have no hold check. With
+``scan_en`` at 0 a scan flop takes only its D input, so no latch output reaches a
+state element. The equivalence run of each level's routed netlist with ``scan_en``
+held at 0 (``make equivalence-final``) proves this, since the RTL it matches has no
+scan path.
+
 
 Verification
 ============
@@ -1309,7 +1422,20 @@ and management blocks are checked against separate expected counts.
 The clock mux simulation switches each mux in both directions with both
 sources running at offset frequencies. It passes when no output phase is
 shorter than 300 ps and each switch ends within 8 cycles of the slower source.
-It also starts the muxes from each initial enable state.
+It also starts the muxes from each initial enable state. It runs twice: on the
+bench's own cell delays, and on each mux's own delays from the routed top at SS
+and at FF, rise and fall apart (``make clock-mux-layout``), where the phases are
+taken at the mux output, at the partition's slice clock pins and at the top's
+lane registers.
+
+The latency from a lane pin to the CDC FIFO write is checked by an own bench
+(``make lane-latency``). It stays outside the sign-off testbench because it reads
+the slices' FIFO write ports inside the design. It wraps the unchanged testbench
+and runs all of its runs in both functional modes. It fails when a block is
+written more than 6 receive cycles after the lane pins, when a written block is
+not found at the pins, or when no write is checked. Every run prints
+``FIGURE lane_to_fifo_cycles``, and ``make lane-latency-fault`` shows that one
+extra pipeline register is caught.
 
 Project scripts cover scan shift through all chains, a four-state
 simulation in which no control output is unknown after reset, flat timing

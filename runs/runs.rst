@@ -107,3 +107,39 @@ Area is the cell area without macros, in um2.
      - 8
      - 0
      - 8,053
+   * - 009
+     - ``ohp_port``
+     - routed, repair of every mode
+     - +10.6 (router's extraction)
+     - 0
+     - +3.1 (shift, FF)
+     - 5
+     - 0
+     - 5,345
+   * - 009
+     - ``ohp_top``
+     - routed, repair of every mode
+     - +21.2 (router's extraction)
+     - 0
+     - +4.5 (FF)
+     - 1,445
+     - 0
+     - n/a
+   * - 010
+     - ``ohp_port``
+     - sign-off, closure layout
+     - +7.7
+     - 0
+     - +4.0 (shift, FF)
+     - 5
+     - 0
+     - 5,345
+   * - 010
+     - ``ohp_top``
+     - sign-off, closure layout
+     - +22.4
+     - 0
+     - +8.6 (shift, FF)
+     - 1,445
+     - 0
+     - 7,996
