@@ -13,14 +13,8 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$(@D)): new inputs"; fi
 endef
 
-# every mode's own constraints repaired together on the routed layout, in the filler step's
-# session, since inside the routing step's session the repair stopped on an internal error
-export PRE_FILLCELL_TCL = $(CURDIR)/tools/eco_modes.tcl
-
-# The tree builder copies the test clock muxes down into the core clock's tree, and the shift
-# clock then reaches the copies with none of the functional tree's balance above them, which left
-# a partition's core clock pin 160 ps behind its receive clock pins in shift.
-export CTS_TOOL_ARGS = -no_gate_clones
+# the layout tool's own settings, an input of both levels' layouts
+include tools/layout_settings.mk
 
 KIT_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -60,9 +54,10 @@ PORT_MODES ?= func_400g func_4x100g
 PORT_FLOW = $(call layout_flow,$(PORT_WORK),$(PORT_RESULTS),$(PORT_CONFIG),$(PORT_NETLIST),$(PORT_FLOW_SDC))
 
 # the notch follows the top's width, so the top's netlist area is an input too
-PORT_INPUTS := $(PORT_NETLIST) $(PORT_FLOW_SDC) constraints/ohp_port_func_400g.sdc \
+PORT_INPUTS := $(PORT_NETLIST) $(PORT_FLOW_SDC) $(foreach mode,func_400g func_4x100g scan_shift,constraints/ohp_port_$(mode).sdc) \
   $(addprefix flow/ohp_port/,config.mk floorplan.tcl pins.tcl pdn.tcl tapcell.tcl strips.tcl strips_release.tcl) \
-  $(filter-out %.py %/image.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk tools/eco_modes.tcl
+  $(filter-out %.py %/image.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk tools/eco_modes.tcl \
+  tools/layout_settings.mk scripts/gds_fixed_dates.py
 $(eval $(call content_stamp,$(PORT_WORK)/inputs.sha256,$(PORT_INPUTS)))
 
 $(PORT_RESULTS)/1_2_yosys.v: $(PORT_WORK)/inputs.sha256
