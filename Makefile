@@ -111,10 +111,10 @@ signoff: port-views top-final
 	exit $$status
 
 # the project's own simulations on the routed netlists: scan shift through every chain and the
-# four-state run after reset, each with its bad inputs
+# four-state run after reset, the shift with the synchronizers held at X, each with its bad inputs
 .PHONY: own-simulations
 own-simulations: top-final
-	$(MAKE) scan-shift scan-shift-bad reset-x lane-latency lane-latency-fault
+	$(MAKE) scan-shift scan-shift-bad scan-shift-sync-x scan-shift-sync-x-bad reset-x lane-latency lane-latency-fault
 
 # flat timing across the hierarchy on the routed pair, its bad inputs, and the summed IR check's
 # own cases

@@ -1,7 +1,8 @@
 # the mode's own constraints
 source $flat_constraints/ohp_top_$flat_mode.sdc
 
-# The shift mode needs nothing more, since one clock times every register at both levels.
+# In the functional modes the partitions' own bounds are added; in shift one clock times every
+# register at both levels, and only the synchronizers' first stages need an exception.
 if {$flat_mode ne "scan_shift"} {
     # module pins
     # With the partitions as Liberty cells, u_port?/reg_rounds* and u_port?/grp_l*_arm are cell
@@ -45,4 +46,38 @@ if {$flat_mode ne "scan_shift"} {
         # shift-only link, no hold relation between the trees here
         set_false_path -hold -from $lockups
     }
+
+    # partition scan ports
+    # In these modes scan_en is 0 and no scan input reaches state (the equivalence run of the
+    # routed netlists with scan_en held at 0, make equivalence-final), so each level only bounds
+    # its own stretch of a chain to one core period: the top from scan_in to the partition's pin,
+    # the partition from its pin to the chain's first flop, and the same for the chain outputs.
+    # Read flat the two stretches are one path, which is bounded here by their sum.
+    set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in*] -through [get_pins u_port?/scan_in*]
+    set_max_delay 1250 -ignore_clock_latency -through [get_pins u_port?/scan_out*] -to [get_ports scan_out*]
+} else {
+    # synchronizer first stages
+    # In shift a partition's slice clock pins take the scan clock about 130 ps before its core
+    # clock pin (both gates of a slice mux pass the shift clock, and the OR follows the lane
+    # clock's test mux beside it), so a path from one clock pin's registers into a synchronizer
+    # of another misses hold when read flat; each level's own shift timing meets it. The first
+    # stages are not scanned and their capture is discarded in shift: the scan shift run of the
+    # routed netlists that holds every one of them at X throughout shift, at both levels, passes
+    # every chain (make scan-shift-sync-x; its bad case, make scan-shift-sync-x-bad, holds chain
+    # flops at X and fails). Hold into their data pins is therefore not judged in this mode.
+    set firsts [get_cells -hierarchical -quiet -filter "ref_name =~ DFF*" *sync_first*]
+    if {![llength $firsts]} {
+        error "no synchronizer first stage found"
+    }
+    set data {}
+    foreach pin [get_pins -of_objects $firsts] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend data $pin
+        }
+    }
+    if {[llength $data] != [llength $firsts]} {
+        error "[llength $data] data pins found on [llength $firsts] synchronizer first stages"
+    }
+    set_false_path -hold -to $data
+    puts "flat_top: hold not judged into the data pins of [llength $firsts] synchronizer first stages in shift"
 }

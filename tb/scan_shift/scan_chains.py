@@ -355,6 +355,34 @@ def dut_instance(module, clocks, high):
     return "\n".join(lines)
 
 
+def escaped(name):
+    # a hierarchical reference takes each name that is not a plain identifier escaped
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def forced_flops(modules, top, pattern, scan_too=False):
+    # every plain flop (no scan input, or any flop with scan_too) whose instance name matches, at each level of the hierarchy,
+    # as (reference path, output pin)
+    found = []
+
+    def walk(module, path):
+        for cell, name, pins in module.instances:
+            if cell in modules:
+                walk(modules[cell], path + [name])
+                continue
+            base = CELL_SUFFIX.sub("", cell)
+            kinds = ("DFF", "SDF") if scan_too else ("DFF",)
+            if not base.startswith(kinds) or not fnmatch.fnmatchcase(name, pattern):
+                continue
+            outputs = [pin for pin in ("Q", "QN") if pin in pins]
+            if len(outputs) != 1:
+                raise ValueError(f"flop {'/'.join(path + [name])} ({cell}) has no single output pin")
+            found.append((path + [name], outputs[0]))
+
+    walk(top, [])
+    return found
+
+
 def summary_line(name, chain):
     return (f"{name}: scan_in[{chain['in']}] -> scan_out[{chain['out']}] length {chain['length']} "
             f"{'inverted' if chain['inverted'] else 'true'} latches {chain['latches']} "
@@ -378,6 +406,10 @@ def main():
     parser.add_argument("--margin", type=int, default=32)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--force-x", metavar="PATTERN",
+                        help="plain flops whose instance name matches are held at X throughout shift")
+    parser.add_argument("--force-scan-flops-too", action="store_true",
+                        help="a bad case: --force-x takes scan flops too")
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
@@ -451,6 +483,19 @@ def main():
             handle.write(f"localparam int CHAIN_{field.upper()}[CHAINS] = '{{{values}}};\n")
     with open(os.path.join(options.out, "scan_shift_dut.svh"), "w") as handle:
         handle.write(dut_instance(top, options.clock, options.high) + "\n")
+    forced = forced_flops(modules, top, options.force_x, options.force_scan_flops_too) if options.force_x else []
+    if options.force_x and not forced:
+        print(f"TRACE FAIL no flop matches {options.force_x}")
+        return 1
+    with open(os.path.join(options.out, "scan_shift_force.svh"), "w") as handle:
+        handle.write(f"localparam int FORCED = {len(forced)};\n")
+        handle.write("initial begin\n")
+        for path, pin in forced:
+            reference = ".".join(["dut"] + [escaped(name) for name in path])
+            handle.write(f"  force {reference}.{pin} = 1'bx;\n")
+        handle.write("end\n")
+    if options.force_x:
+        print(f"{len(forced)} flops matching {options.force_x} held at X throughout shift")
     with open(os.path.join(options.out, "cells.v"), "w") as handle:
         handle.write(kit_library(options.kit, options.clock_to_q))
 

@@ -10,6 +10,8 @@ module scan_shift_tb;
   wire  [SCAN_WIDTH-1:0] scan_out;
 
   `include "scan_shift_dut.svh"
+  // flops held at X from time 0, when a run asks for it (FORCED is 0 otherwise)
+  `include "scan_shift_force.svh"
 
   logic [30:0] lfsr [CHAINS];
   bit   sent [CHAINS][CYCLES];
@@ -85,6 +87,8 @@ module scan_shift_tb;
       end
     end
 
+    if (FORCED != 0)
+      $display("scan shift: %0d flops held at X throughout", FORCED);
     if (failed != 0)
       $error("scan shift: %0d of %0d chains failed", failed, CHAINS);
     else
