@@ -132,10 +132,22 @@ if {[file exists $drc_report]} {
 }
 
 # slack at each corner, unless the open items list the miss
+# The flow's own constraints steer placement, the tree and the repairs up to global routing, with
+# bounds of their own at some partition pins; the routed-layout repair then times each mode's own
+# constraints, and the routed layout is judged in those and, across the hierarchy, by flat timing.
+# In the flow's own constraints the slack is therefore printed as a figure and not judged.
 foreach corner $::env(CORNERS) {
   foreach {check option} {setup -max hold -min} {
     set paths [find_timing_paths -path_delay [string range $option 1 end] -corner $corner -group_path_count 1 -sort_by_slack]
-    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]
+    if {![llength $paths]} {
+      verdict $check 0 "no timed path at $corner"
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$mode eq "flow"} {
+      puts [format "NOTE %-12s %.1f ps at %s in the flow's own constraints, not judged" $check $slack $corner]
+      continue
+    }
     set key $level/$mode/$check
     set listed [expr {$slack < 0 && $key in $pending}]
     verdict $check [expr {$slack >= 0 || $listed}] \
