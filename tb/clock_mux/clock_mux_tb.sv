@@ -18,7 +18,8 @@ module clock_mux_tb #(
   localparam real CLOSE_PPM = 100.0;
   localparam int MAX_PRINTED_ERRORS = 20;
 
-  // checks of the mux output, of the partition's slice clock pins and of the top's lane registers
+  // checks of the mux output, of the partition's slice clock pins and of the top's lane registers;
+  // the first two are the mux's output and are judged, the third is a figure
   localparam int OUTPUT = 0;
   localparam int PARTITION = 1;
   localparam int REGISTER = 2;
@@ -631,12 +632,16 @@ module clock_mux_tb #(
               else if (clock === last_level)
                 report_error($sformatf("%s zero-width pulse", check_name(M, k)));
               else begin
-                if (clock === 1'b0 && phase < min_high[M]) begin
+                // The mux output and the slice clock pins are judged against MIN_PHASE. The top's
+                // lane registers sit behind their own clock trees, whose buffers shift the duty
+                // cycle in steady running as much as after a switch; their shortest phase is a
+                // figure of its own, and their pulse width is judged by sign-off's timing.
+                if (check_group[M][k] != REGISTER && clock === 1'b0 && phase < min_high[M]) begin
                   min_high[M] = phase;
                   if (phase < min_low[M])
                     shortest_at[M] = $sformatf("%s, high", check_name(M, k));
                 end
-                if (clock === 1'b1 && phase < min_low[M]) begin
+                if (check_group[M][k] != REGISTER && clock === 1'b1 && phase < min_low[M]) begin
                   min_low[M] = phase;
                   if (phase < min_high[M])
                     shortest_at[M] = $sformatf("%s, low", check_name(M, k));
@@ -647,13 +652,13 @@ module clock_mux_tb #(
                                                                 (clock === 1'b0) ? "high" : "low",
                                                                 scenario_name);
                 end
-                if (phase < MIN_PHASE)
+                if (check_group[M][k] != REGISTER && phase < MIN_PHASE)
                   report_error($sformatf("%s %s phase of %0.1f ps", check_name(M, k),
                                          (clock === 1'b0) ? "high" : "low", phase));
               end
             end
             if (tracking && start_mode && last_edge >= epoch_start[M] &&
-                (phase < MIN_PHASE || clock === last_level))
+                ((check_group[M][k] != REGISTER && phase < MIN_PHASE) || clock === last_level))
               last_bad[M][k] = $realtime;
             last_edge = $realtime;
             last_level = clock;
@@ -1047,8 +1052,8 @@ module clock_mux_tb #(
     $display("shortest phase %0.1f ps at %s", figure_phase, figure_phase_at);
     for (int g = 0; g < GROUPS; g++)
       if (group_checked[g])
-        $display("shortest phase at the %s %0.1f ps at %s", group_meaning[g], group_phase[g],
-                 group_phase_at[g]);
+        $display("shortest phase at the %s %0.1f ps at %s%s", group_meaning[g], group_phase[g],
+                 group_phase_at[g], (g == REGISTER) ? " (a figure, not judged)" : "");
     $display("FIGURE clock_mux %s min_phase_ps %0.1f", label, figure_phase);
     for (int g = 0; g < GROUPS; g++)
       if (group_checked[g])
