@@ -72,11 +72,12 @@ $(foreach mode,open skip,$(eval $(call scan_shift_bad_case,$(mode))))
 
 scan-shift-bad: scan-shift-bad-open scan-shift-bad-skip
 
-# The first stages of the synchronizers are not scanned, and in flat shift timing their data pins
-# miss hold where a partition's clock pins take the shift clock at different times. Their capture
-# is discarded in shift only if none of them reaches a chain, so this run holds every one of them
-# (at both levels, inside each partition too) at X from time 0 and expects every chain to pass.
-# The flat shift timing's hold exception on those data pins rests on this run.
+# In shift a scan flop loads its scan input, so the capture at its data input is discarded, and
+# the first stages of the synchronizers, which are not scanned, feed no chain. Read flat, paths into
+# both miss hold where a partition's clock pins take the shift clock at different times. This run
+# holds the output of every synchronizer first stage and the data input of every scan flop, at both
+# levels and inside each partition, at X from time 0, and expects every chain to pass. The flat
+# shift timing's hold exception on those pins rests on this run.
 SYNC_FIRST_PATTERN := *sync_first*
 
 # $(call scan_shift_x,DIR,PATTERN,more options)
@@ -87,21 +88,21 @@ define scan_shift_x
 	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt $(1)/in/top/
 	$(call scan_shift_bench,$(1),ohp_top,$(1)/in/top/6_final.v $(1)/in/port/6_final.v,\
 	  $(1)/in/top/scan_chains.txt,scan_clk,--inner-chain-file $(1)/in/port/scan_chains.txt \
-	  --force-x '$(2)' $(3)) > $(1)/trace.log || { cat $(1)/trace.log; exit 1; }
+	  --force-x '$(2)' --force-x-data '*' $(3)) > $(1)/trace.log || { cat $(1)/trace.log; exit 1; }
 	grep 'held at X' $(1)/trace.log
 endef
 
-.PHONY: scan-shift-sync-x scan-shift-sync-x-bad
-scan-shift-sync-x:
-	$(call scan_shift_x,$(SCAN_SHIFT_DIR)/sync_x,$(SYNC_FIRST_PATTERN))
-	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/sync_x)
-	grep -q 'scan shift: all [0-9]* chains passed' $(SCAN_SHIFT_DIR)/sync_x/sim.log
-	@echo "scan-shift-sync-x: PASS, no synchronizer first stage reaches a chain in shift"
+.PHONY: scan-shift-x scan-shift-x-bad
+scan-shift-x:
+	$(call scan_shift_x,$(SCAN_SHIFT_DIR)/x,$(SYNC_FIRST_PATTERN))
+	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/x)
+	grep -q 'scan shift: all [0-9]* chains passed' $(SCAN_SHIFT_DIR)/x/sim.log
+	@echo "scan-shift-x: PASS, no synchronizer first stage and no scan flop's data input reaches a chain in shift"
 
-# the bad case holds the scan flops of each slice's fab_client[6] at X: the run must fail
-scan-shift-sync-x-bad:
-	$(call scan_shift_x,$(SCAN_SHIFT_DIR)/sync_x_bad,*u_slice.fab_client?6?*,--force-scan-flops-too)
-	if ( $(call scan_shift_run,$(SCAN_SHIFT_DIR)/sync_x_bad) ); then \
-	  echo "scan-shift-sync-x-bad: FAIL, the run passed with a chain flop at X"; exit 1; fi
-	grep -q 'compared: FAIL' $(SCAN_SHIFT_DIR)/sync_x_bad/sim.log
-	@echo "scan-shift-sync-x-bad: PASS, a chain flop held at X failed the run"
+# the bad case holds the scan flops of each slice's fab_client[6] at X as well: the run must fail
+scan-shift-x-bad:
+	$(call scan_shift_x,$(SCAN_SHIFT_DIR)/x_bad,*u_slice.fab_client?6?*,--force-scan-flops-too)
+	if ( $(call scan_shift_run,$(SCAN_SHIFT_DIR)/x_bad) ); then \
+	  echo "scan-shift-x-bad: FAIL, the run passed with a chain flop at X"; exit 1; fi
+	grep -q 'compared: FAIL' $(SCAN_SHIFT_DIR)/x_bad/sim.log
+	@echo "scan-shift-x-bad: PASS, a chain flop held at X failed the run"
