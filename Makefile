@@ -102,19 +102,21 @@ images: $(IMAGE_DEFS)
 .PHONY: own-checks
 own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad
 
+# SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending
+SIGNOFF_ARGS ?=
 signoff: port-views top-final
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	signoff run signoff/ohp_port.toml -j 8 || status=1; \
-	signoff run signoff/ohp_top.toml -j 8 || status=1; \
+	signoff run signoff/ohp_port.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ohp_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) ir-sum || status=1; \
 	exit $$status
 
 # the project's own simulations on the routed netlists: scan shift through every chain and the
-# four-state run after reset, the shift with the synchronizers held at X, each with its bad inputs
+# four-state run after reset, the shift with discarded captures held at X, each with its bad inputs
 .PHONY: own-simulations
 own-simulations: top-final
-	$(MAKE) scan-shift scan-shift-bad scan-shift-sync-x scan-shift-sync-x-bad reset-x lane-latency lane-latency-fault
+	$(MAKE) scan-shift scan-shift-bad scan-shift-x scan-shift-x-bad reset-x lane-latency lane-latency-fault
 
 # flat timing across the hierarchy on the routed pair, its bad inputs, and the summed IR check's
 # own cases

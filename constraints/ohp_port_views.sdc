@@ -67,13 +67,13 @@ set_false_path -hold -from [get_ports {rx_mode_400g reg_rounds*}]
 
 # scan ports
 # The chains are read only in shift, where the scan_shift mode times them. Here they are only bounded.
+# Their hold is left in, so that the views carry a hold check at each scan input and the early
+# clock-to-output arcs of each chain output, which the top times in shift. Without them the top
+# saw no hold check at the scan inputs, and flat timing found -11.1 ps at FF from scan_in[4] into
+# the first flop of P0's chain 0 (runs/011).
 set_max_delay 625 -ignore_clock_latency -from [get_ports scan_in*]
-# scan input, not captured in this mode
-set_false_path -hold -from [get_ports scan_in*]
 # chain outputs are bounded in this mode, see the scan inputs
 set_max_delay 625 -ignore_clock_latency -to [get_ports scan_out*]
-# chain outputs, not captured in this mode
-set_false_path -hold -to [get_ports scan_out*]
 
 # slices to core
 foreach lane {0 1 2 3} {

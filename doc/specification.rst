@@ -1426,7 +1426,12 @@ It also starts the muxes from each initial enable state. It runs twice: on the
 bench's own cell delays, and on each mux's own delays from the routed top at SS
 and at FF, rise and fall apart (``make clock-mux-layout``), where the phases are
 taken at the mux output, at the partition's slice clock pins and at the top's
-lane registers.
+lane registers. The mux output and the slice clock pins are the mux's output
+and are judged against 300 ps. The lane registers sit behind clock trees of
+their own, whose buffers shift the duty cycle by a few picoseconds each in
+steady running as much as after a switch; their shortest phase is given as a
+figure, and their pulse width is judged by sign-off's timing like that of
+every other register.
 
 The latency from a lane pin to the CDC FIFO write is checked by an own bench
 (``make lane-latency``). It stays outside the sign-off testbench because it reads
@@ -1442,6 +1447,28 @@ simulation in which no control output is unknown after reset, flat timing
 across the hierarchy, utilization, channels, keep-out, pin edges, SLVT share
 (at most 28% of cells), skew, port-register spread about the mean, insertion
 delay and the summed IR drop.
+
+Flat timing reads both routed netlists with their parasitics and each mode's
+own constraints at the top, with the partition's own bounds added where the
+partition pins become module pins. Two items differ from either level alone:
+
+- In the functional modes each level bounds its own stretch of a chain's input
+  and output to one core period (``scan_en`` is 0, and the equivalence run with
+  ``scan_en`` held at 0 shows that no scan input reaches state). Read flat, the
+  two stretches are one path, bounded by their sum, 1,250 ps.
+- In scan shift a partition's slice clock pins take the shift clock about
+  130 ps before its core clock pin, so functional paths from the registers of
+  one clock pin into those of another miss hold when read flat. Their captures
+  are discarded in shift: a scan flop loads its scan input, and the first
+  stages of the synchronizers are not scanned. The scan shift run of the routed
+  pair that holds the output of every synchronizer first stage and the data
+  input of every scan flop at X throughout shift, at both levels, passes every
+  chain (``make scan-shift-x``; its bad case holds chain flops at X and fails).
+  Flat shift timing therefore leaves hold into those data pins unjudged; the
+  scan inputs, the lockup latches and the chain ports stay judged.
+
+The partition's timing views carry hold checks at the scan inputs and the
+early clock-to-output arcs of the chain outputs, which the top times in shift.
 
 
 References

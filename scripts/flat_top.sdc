@@ -56,28 +56,31 @@ if {$flat_mode ne "scan_shift"} {
     set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in*] -through [get_pins u_port?/scan_in*]
     set_max_delay 1250 -ignore_clock_latency -through [get_pins u_port?/scan_out*] -to [get_ports scan_out*]
 } else {
-    # synchronizer first stages
-    # In shift a partition's slice clock pins take the scan clock about 130 ps before its core
+    # discarded captures in shift
+    # In shift a partition's slice clock pins take the shift clock about 130 ps before its core
     # clock pin (both gates of a slice mux pass the shift clock, and the OR follows the lane
-    # clock's test mux beside it), so a path from one clock pin's registers into a synchronizer
-    # of another misses hold when read flat; each level's own shift timing meets it. The first
-    # stages are not scanned and their capture is discarded in shift: the scan shift run of the
-    # routed netlists that holds every one of them at X throughout shift, at both levels, passes
-    # every chain (make scan-shift-sync-x; its bad case, make scan-shift-sync-x-bad, holds chain
-    # flops at X and fails). Hold into their data pins is therefore not judged in this mode.
+    # clock's test mux beside it), so functional paths from one clock pin's registers into those
+    # of another miss hold when read flat; each level's own shift timing meets them. Their captures
+    # are discarded in shift: a scan flop loads its scan input, and the first stages of the
+    # synchronizers are not scanned. The scan shift run of the routed pair that holds the output
+    # of every synchronizer first stage and the data input of every scan flop at X throughout
+    # shift, at both levels, passes every chain (make scan-shift-x; its bad case, make
+    # scan-shift-x-bad, holds chain flops at X and fails). Hold into those data pins is therefore
+    # not judged in this mode; the scan inputs, the lockup latches and the chain ports are.
     set firsts [get_cells -hierarchical -quiet -filter "ref_name =~ DFF*" *sync_first*]
-    if {![llength $firsts]} {
-        error "no synchronizer first stage found"
+    set scanned [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*" *]
+    if {![llength $firsts] || ![llength $scanned]} {
+        error "[llength $firsts] synchronizer first stages and [llength $scanned] scan flops found"
     }
     set data {}
-    foreach pin [get_pins -of_objects $firsts] {
+    foreach pin [get_pins -of_objects [concat $firsts $scanned]] {
         if {[get_property $pin lib_pin_name] eq "D"} {
             lappend data $pin
         }
     }
-    if {[llength $data] != [llength $firsts]} {
-        error "[llength $data] data pins found on [llength $firsts] synchronizer first stages"
+    if {[llength $data] != [llength $firsts] + [llength $scanned]} {
+        error "[llength $data] data pins found on [llength $firsts] synchronizer first stages and [llength $scanned] scan flops"
     }
     set_false_path -hold -to $data
-    puts "flat_top: hold not judged into the data pins of [llength $firsts] synchronizer first stages in shift"
+    puts "flat_top: hold not judged into the data pins of [llength $firsts] synchronizer first stages and [llength $scanned] scan flops in shift"
 }

@@ -383,6 +383,23 @@ def forced_flops(modules, top, pattern, scan_too=False):
     return found
 
 
+def scan_data_pins(modules, top, pattern):
+    # the data input of every scan flop whose instance name matches, as (reference path, pin)
+    found = []
+
+    def walk(module, path):
+        for cell, name, pins in module.instances:
+            if cell in modules:
+                walk(modules[cell], path + [name])
+            elif CELL_SUFFIX.sub("", cell).startswith("SDF") and fnmatch.fnmatchcase(name, pattern):
+                if "D" not in pins:
+                    raise ValueError(f"scan flop {'/'.join(path + [name])} ({cell}) has no D pin")
+                found.append((path + [name], "D"))
+
+    walk(top, [])
+    return found
+
+
 def summary_line(name, chain):
     return (f"{name}: scan_in[{chain['in']}] -> scan_out[{chain['out']}] length {chain['length']} "
             f"{'inverted' if chain['inverted'] else 'true'} latches {chain['latches']} "
@@ -410,6 +427,9 @@ def main():
                         help="plain flops whose instance name matches are held at X throughout shift")
     parser.add_argument("--force-scan-flops-too", action="store_true",
                         help="a bad case: --force-x takes scan flops too")
+    parser.add_argument("--force-x-data", metavar="PATTERN",
+                        help="the data inputs of scan flops whose instance name matches are held at X "
+                             "throughout shift")
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
@@ -487,15 +507,23 @@ def main():
     if options.force_x and not forced:
         print(f"TRACE FAIL no flop matches {options.force_x}")
         return 1
+    forced_data = scan_data_pins(modules, top, options.force_x_data) if options.force_x_data else []
+    if options.force_x_data and not forced_data:
+        print(f"TRACE FAIL no scan flop matches {options.force_x_data}")
+        return 1
     with open(os.path.join(options.out, "scan_shift_force.svh"), "w") as handle:
         handle.write(f"localparam int FORCED = {len(forced)};\n")
+        handle.write(f"localparam int FORCED_DATA = {len(forced_data)};\n")
         handle.write("initial begin\n")
-        for path, pin in forced:
+        for path, pin in forced + forced_data:
             reference = ".".join(["dut"] + [escaped(name) for name in path])
             handle.write(f"  force {reference}.{pin} = 1'bx;\n")
         handle.write("end\n")
     if options.force_x:
         print(f"{len(forced)} flops matching {options.force_x} held at X throughout shift")
+    if options.force_x_data:
+        print(f"data inputs of {len(forced_data)} scan flops matching {options.force_x_data} held at X "
+              "throughout shift")
     with open(os.path.join(options.out, "cells.v"), "w") as handle:
         handle.write(kit_library(options.kit, options.clock_to_q))
 

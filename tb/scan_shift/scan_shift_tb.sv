@@ -10,7 +10,8 @@ module scan_shift_tb;
   wire  [SCAN_WIDTH-1:0] scan_out;
 
   `include "scan_shift_dut.svh"
-  // flops held at X from time 0, when a run asks for it (FORCED is 0 otherwise)
+  // flops and scan flop data inputs held at X from time 0, when a run asks for it (FORCED and
+  // FORCED_DATA are 0 otherwise)
   `include "scan_shift_force.svh"
 
   logic [30:0] lfsr [CHAINS];
@@ -89,6 +90,8 @@ module scan_shift_tb;
 
     if (FORCED != 0)
       $display("scan shift: %0d flops held at X throughout", FORCED);
+    if (FORCED_DATA != 0)
+      $display("scan shift: data inputs of %0d scan flops held at X throughout", FORCED_DATA);
     if (failed != 0)
       $error("scan shift: %0d of %0d chains failed", failed, CHAINS);
     else
