@@ -88,7 +88,7 @@ define scan_shift_x
 	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt $(1)/in/top/
 	$(call scan_shift_bench,$(1),ohp_top,$(1)/in/top/6_final.v $(1)/in/port/6_final.v,\
 	  $(1)/in/top/scan_chains.txt,scan_clk,--inner-chain-file $(1)/in/port/scan_chains.txt \
-	  --force-x '$(2)' --force-x-data '*' $(3)) > $(1)/trace.log || { cat $(1)/trace.log; exit 1; }
+	  --force-x '$(2)' --scan-data-x $(3)) > $(1)/trace.log || { cat $(1)/trace.log; exit 1; }
 	grep 'held at X' $(1)/trace.log
 endef
 
