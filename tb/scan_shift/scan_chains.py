@@ -311,19 +311,42 @@ def compare_with_file(chain, listed):
     return f"netlist holds {len(traced)} elements, list {len(listed)}"
 
 
-def kit_library(kit_files, clock_to_q):
+SCAN_DATA_GATE = "not (delayed_D__bar, delayed_D);"
+
+
+def scan_data_x(text):
+    # every scan flop model reads X in place of its data input; returns the text and the number of
+    # scan flop models changed, each of which must hold the data input's gate once
+    changed = 0
+    pieces = re.split(r"(?m)^(?=module )", text)
+    for index, piece in enumerate(pieces):
+        if re.match(r"module SDF", piece):
+            if piece.count(SCAN_DATA_GATE) != 1:
+                raise ValueError(f"scan flop model {piece.split()[1]} does not read its data input as expected")
+            pieces[index] = piece.replace(SCAN_DATA_GATE, "assign delayed_D__bar = 1'bx;")
+            changed += 1
+    return "".join(pieces), changed
+
+
+def kit_library(kit_files, clock_to_q, data_x=False):
     # every threshold voltage takes the RVT model's behaviour, and with a delay the sequential
     # outputs move after the clock tree has settled
     pieces = []
+    changed = 0
     for path in kit_files:
         with open(path) as handle:
             text = handle.read()
+        if data_x:
+            text, count = scan_data_x(text)
+            changed += count
         if clock_to_q > 0:
             text = re.sub(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);",
                           rf"\1buf #({clock_to_q / 1000:g}) (\2, \3);", text, flags=re.M)
         for vt in VT_NAMES:
             pieces.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
-    return "\n".join(pieces)
+    if data_x and not changed:
+        raise ValueError("no scan flop model found in the kit files")
+    return "\n".join(pieces), changed
 
 
 def port_width(module, name):
@@ -427,9 +450,8 @@ def main():
                         help="plain flops whose instance name matches are held at X throughout shift")
     parser.add_argument("--force-scan-flops-too", action="store_true",
                         help="a bad case: --force-x takes scan flops too")
-    parser.add_argument("--force-x-data", metavar="PATTERN",
-                        help="the data inputs of scan flops whose instance name matches are held at X "
-                             "throughout shift")
+    parser.add_argument("--scan-data-x", action="store_true",
+                        help="every scan flop model reads X in place of its data input throughout")
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
@@ -507,25 +529,28 @@ def main():
     if options.force_x and not forced:
         print(f"TRACE FAIL no flop matches {options.force_x}")
         return 1
-    forced_data = scan_data_pins(modules, top, options.force_x_data) if options.force_x_data else []
-    if options.force_x_data and not forced_data:
-        print(f"TRACE FAIL no scan flop matches {options.force_x_data}")
+    forced_data = scan_data_pins(modules, top, "*") if options.scan_data_x else []
+    if options.scan_data_x and not forced_data:
+        print("TRACE FAIL no scan flop found")
         return 1
     with open(os.path.join(options.out, "scan_shift_force.svh"), "w") as handle:
         handle.write(f"localparam int FORCED = {len(forced)};\n")
         handle.write(f"localparam int FORCED_DATA = {len(forced_data)};\n")
         handle.write("initial begin\n")
-        for path, pin in forced + forced_data:
+        for path, pin in forced:
             reference = ".".join(["dut"] + [escaped(name) for name in path])
             handle.write(f"  force {reference}.{pin} = 1'bx;\n")
         handle.write("end\n")
     if options.force_x:
         print(f"{len(forced)} flops matching {options.force_x} held at X throughout shift")
-    if options.force_x_data:
-        print(f"data inputs of {len(forced_data)} scan flops matching {options.force_x_data} held at X "
-              "throughout shift")
+    if options.scan_data_x:
+        print(f"data inputs of {len(forced_data)} scan flops held at X throughout shift")
     with open(os.path.join(options.out, "cells.v"), "w") as handle:
-        handle.write(kit_library(options.kit, options.clock_to_q))
+        library, changed = kit_library(options.kit, options.clock_to_q, options.scan_data_x)
+        handle.write(library)
+    if options.scan_data_x:
+        print(f"{changed} scan flop models, each also taken for the other threshold voltages, "
+              "read X in place of their data input")
 
     netlists = options.netlist or options.reference
     used = {cell for module in modules.values() for cell, _, _ in module.instances}
