@@ -80,9 +80,21 @@ port-route: port-grt
 	$(PORT_FLOW) route
 
 # the GDS carries no dates, so that a layout merged again from the same database is the same file
+# The finishing step runs only when the routed database or the GDS differs from the pair that it
+# last left, since the flow's own make merges the GDS again on every call, and a sign-off run may
+# be reading it.
+# $(call finish_once,RESULTS,FLOW)
+define finish_once
+	if [ -f $(1)/finished.sha256 ] && sha256sum --check --status $(1)/finished.sha256; then \
+	  echo "$(1)/6_final.gds is the one finished from this routed database"; \
+	else \
+	  $(2) finish && python3 scripts/gds_fixed_dates.py $(1)/6_final.gds && \
+	  sha256sum $(1)/5_route.odb $(1)/6_final.odb $(1)/6_final.gds > $(1)/finished.sha256; \
+	fi
+endef
+
 port-final: port-route
-	$(PORT_FLOW) finish
-	python3 scripts/gds_fixed_dates.py $(PORT_RESULTS)/6_final.gds
+	$(call finish_once,$(PORT_RESULTS),$(PORT_FLOW))
 
 # stage timing at the slow corner, one session for each functional mode
 PORT_PLACED ?= 3_place
