@@ -34,8 +34,7 @@ top-route: top-grt
 	$(TOP_FLOW) route
 
 top-final: top-route
-	$(TOP_FLOW) finish
-	python3 scripts/gds_fixed_dates.py $(TOP_RESULTS)/6_final.gds
+	$(call finish_once,$(TOP_RESULTS),$(TOP_FLOW))
 
 # stage timing at one corner, one session for each functional mode
 TOP_PLACED ?= 3_place
