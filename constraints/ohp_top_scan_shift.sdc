@@ -28,12 +28,7 @@ source /opt/signoff/sdc.tcl
 # chains
 set scan [at_mean_arrival scan]
 set_input_delay {*}$scan -max 1000 [get_ports scan_in*]
-# The mean that the budgets count from is taken here over the top's registers, with the
-# partitions as their timing views. Read flat, over every register, it lies 25.6 ps earlier at FF,
-# since the partitions' slice clock pins take the shift clock early, and the scan input into the
-# first flop of P0's chain 0 missed hold by 11.1 ps there (runs/011). The scan inputs' hold budget
-# therefore starts 30 ps before the mean, which holds in either reading.
-set_input_delay {*}$scan -min -30 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -max 1000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
