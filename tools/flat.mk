@@ -16,13 +16,24 @@ FLAT_PORT_NETLIST ?= $(FLAT_IN)/port/6_final.v
 FLAT_PORT_SPEF ?= $(FLAT_IN)/port/6_final.spef
 FLAT_TOP_NETLIST ?= $(FLAT_IN)/top/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_IN)/top/6_final.spef
+FLAT_PORT_VIEWS ?= $(FLAT_IN)/views
+
+# $(call flat_reference_session,MODE,CORNER,OUT,other inputs): the top's constraints written out
+# as the top with the partitions' views reads them, OUT/MODE_CORNER.sdc
+define flat_reference_session
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REFERENCE_SDC=$(3)/$(1)_$(2).sdc FLAT_PORT_VIEWS=$(FLAT_PORT_VIEWS) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CONSTRAINTS=$(CURDIR)/constraints \
+	FLOW_HOME=$(FLOW_HOME) $(4) \
+	  $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit $(CURDIR)/scripts/flat_reference.tcl > $(3)/$(1)_$(2).log 2>&1
+endef
 
 # $(call flat_session,MODE,CORNER,OUT,other inputs): one session, writing OUT/MODE_CORNER.*
 define flat_session
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_PENDING=$(CURDIR)/signoff/pending \
 	FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_SDC=$(CURDIR)/scripts/flat_top.sdc FLAT_CONSTRAINTS=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) $(4) \
+	FLAT_SDC=$(CURDIR)/scripts/flat_top.sdc FLAT_CONSTRAINTS=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
+	FLAT_REFERENCE_SDC=$(FLAT_DIR)/reference/$(1)_$(2).sdc $(4) \
 	  $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 endef
 
@@ -36,7 +47,9 @@ flat-inputs:
 	mkdir -p $(FLAT_IN)/port $(FLAT_IN)/top
 	cp $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.spef $(FLAT_IN)/port/
 	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(FLAT_IN)/top/
-	cd $(FLAT_IN) && sha256sum port/* top/* > inputs.sha256
+	mkdir -p $(FLAT_IN)/views
+	cp $(foreach corner,$(FLAT_CORNERS),$(PORT_VIEWS)/ohp_port_$(corner).lib) $(FLAT_IN)/views/
+	cd $(FLAT_IN) && sha256sum port/* top/* views/* > inputs.sha256
 
 # Every session runs, and the target fails at the end if one of them failed. A session that
 # left no rows is entered as failed.
@@ -46,7 +59,10 @@ flat-timing: flat-inputs
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
-	    rm -f $(FLAT_DIR)/$${mode}_$$corner.rows; \
+	    rm -f $(FLAT_DIR)/$${mode}_$$corner.rows $(FLAT_DIR)/reference/$${mode}_$$corner.sdc; \
+	    mkdir -p $(FLAT_DIR)/reference; \
+	    $(call flat_reference_session,$${mode},$${corner},$(FLAT_DIR)/reference) || status=1; \
+	    tail -n 1 $(FLAT_DIR)/reference/$${mode}_$$corner.log; \
 	    $(call flat_session,$${mode},$${corner},$(FLAT_DIR)) || status=1; \
 	    tail -n 1 $(FLAT_DIR)/$${mode}_$$corner.log; \
 	    [ -s $(FLAT_DIR)/$${mode}_$$corner.rows ] || \
@@ -61,14 +77,15 @@ flat-timing: flat-inputs
 	exit $$status
 
 # the session on bad inputs, each of which must fail it: the partition's parasitics missing, cut
-# after the first net, the top's in their place, and a partition netlist with a cell that no
-# library holds
+# after the first net, the top's in their place, a partition netlist with a cell that no library
+# holds, and the written constraints missing
 FLAT_BAD := $(FLAT_DIR)/bad
-FLAT_BAD_CASES := missing_spef one_net_spef top_spef unknown_cell
+FLAT_BAD_CASES := missing_spef one_net_spef top_spef unknown_cell missing_reference
 flat_bad_missing_spef := FLAT_PORT_SPEF=$(FLAT_BAD)/none.spef
 flat_bad_one_net_spef := FLAT_PORT_SPEF=$(FLAT_BAD)/one_net.spef
 flat_bad_top_spef := FLAT_PORT_SPEF=$(FLAT_TOP_SPEF)
 flat_bad_unknown_cell := FLAT_PORT_NETLIST=$(FLAT_BAD)/unknown_cell.v
+flat_bad_missing_reference := FLAT_REFERENCE_SDC=$(FLAT_BAD)/none.sdc
 
 flat-bad-input: flat-inputs
 	rm -rf $(FLAT_BAD)
