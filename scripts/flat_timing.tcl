@@ -68,7 +68,8 @@ set parasitics [list $::env(FLAT_TOP_SPEF) $::env(FLAT_PORT_SPEF)]
 set wrapper $::env(FLAT_SDC)
 set flat_constraints $::env(FLAT_CONSTRAINTS)
 set flat_mode $mode
-foreach file [concat $libraries $netlists $parasitics [list $wrapper $flat_constraints/ohp_top_$mode.sdc]] {
+set flat_reference $::env(FLAT_REFERENCE_SDC)
+foreach file [concat $libraries $netlists $parasitics [list $wrapper $flat_reference]] {
   if {![file readable $file] || [file size $file] == 0} {
     stop "missing or empty input $file"
   }
@@ -192,7 +193,7 @@ set report {}
 append report "flat timing of $level, mode $mode, corner $corner\n"
 append report "$leaves leaf cells, partitions [join $partitions {, }] linked from [file tail [lindex $netlists 0]]\n"
 append report "inputs:\n"
-foreach file [concat $netlists $parasitics [list $wrapper]] {
+foreach file [concat $netlists $parasitics [list $wrapper $flat_reference]] {
   append report "  $file\n"
 }
 append report "\n"

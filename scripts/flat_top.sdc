@@ -1,5 +1,11 @@
-# the mode's own constraints
-source $flat_constraints/ohp_top_$flat_mode.sdc
+# the mode's own constraints, as the top's own timing reads them
+# The port budgets count from the register nearest each clock's mean arrival. Sign-off picks it
+# among the registers that the top holds with the partitions as their timing views; read flat,
+# the same procedures would pick it among the partitions' registers too, which in shift lie
+# 25 to 45 ps earlier on the mean. The constraints are therefore written out by a session on the
+# top with the partitions' views (scripts/flat_reference.tcl) and read here, so that the budgets
+# count from the same registers as at sign-off and in the hand-off constraints.
+source $flat_reference
 
 # In the functional modes the partitions' own bounds are added; in shift one clock times every
 # register at both levels, and only the synchronizers' first stages need an exception.
