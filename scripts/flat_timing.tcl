@@ -69,6 +69,7 @@ set wrapper $::env(FLAT_SDC)
 set flat_constraints $::env(FLAT_CONSTRAINTS)
 set flat_mode $mode
 set flat_reference $::env(FLAT_REFERENCE_SDC)
+set reference_text [expr {[file readable $flat_reference] ? [read [open $flat_reference]] : ""}]
 foreach file [concat $libraries $netlists $parasitics [list $wrapper $flat_reference]] {
   if {![file readable $file] || [file size $file] == 0} {
     stop "missing or empty input $file"
@@ -435,12 +436,17 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
       append clocks_report [format "  port registers       %s, mid %7.1f..%7.1f, mean %7.1f against %7.1f, largest deviation %.1f ps at %s\n" \
         [join $sides {, }] $low $high $mean $mid_mean [lindex $far 1] [lindex $far 0]]
 
-      # the register that the port budgets count from, as the constraints chose it
-      set words [at_mean_arrival $clock]
-      if {[dict exists $words -reference_pin]} {
-        set name [get_full_name [dict get $words -reference_pin]]
+      # the register that the port budgets count from, as the written constraints name it
+      set pattern "-clock \\\[get_clocks \\{$clock\\}\\\] \[^\n\]*-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]"
+      if {[regexp -- $pattern $reference_text -> name]} {
+        set found [get_pins -quiet $name]
+        if {[llength $found]} {
+          set name [get_full_name $found]
+        }
         set at [expr {[dict exists $times $name] ? [format "%.1f ps" [lindex [dict get $times $name] 2]] : "no arrival here"}]
         append clocks_report "  port budgets count from $name, mid $at\n"
+      } else {
+        append clocks_report "  no port budget counts from a register of $clock\n"
       }
       if {$missing} {
         append clocks_report "  $missing port registers without a rising-edge arrival of $clock\n"
