@@ -13,7 +13,8 @@ what the chip must provide and what it may rely on at the block's boundary.
 
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
-runs/010. Figures that rest on
+runs/010 and, rebuilt to the same GDS files, to the release run of runs/011.
+Figures that rest on
 the SRAM's typical-only view or on the partition's views are estimates.
 
 
@@ -803,45 +804,8 @@ following hold:
 Open items
 ==========
 
-The hand-off leaves the items below open. Each of them is a row of the
-sign-off's pending list, where its cause is given.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 22 18 34
-
-   * - Item
-     - Figure
-     - Source
-     - Effect at the boundary
-   * - setup at SS in both functional modes, ``scan_in[34]`` to the scan input
-       of the first flop of P3's chain 6 against its 625 ps bound
-     - -35.0 ps on one endpoint
-     - ``make flat-timing``, runs/010
-     - none in functional use, where ``scan_en`` is 0 and the flop takes no
-       data from its scan input
-   * - hold in shift across the hierarchy, into the first stages of the
-       partitions' synchronizers
-     - -98.6 ps at SS and -76.3 ps at FF, over 519 and 2,331 endpoints
-     - ``make flat-timing``, runs/010
-     - none at the pins, no chain runs through the synchronizers, and each
-       level's own shift timing meets hold there
-   * - setup at SS in the flow's own constraints on the routed top, which add
-       500 ps bounds at the partitions' ``reg_rounds`` and ``grp_l{L}_arm`` pins
-     - -30.3 ps, and +21.2 ps in the constraints of each mode
-     - flow's timing, runs/010
-     - none at the pins, flat timing meets setup on these paths
-   * - shortest phase of the slice clocks on each mux's own layout delays, at
-       the top's lane registers
-     - 280.7 ps at SS (limit 300 ps), with 306.0 ps at the mux outputs and
-       303.8 ps at the partition pins. At FF every point keeps 310.0 ps or
-       more, and at either corner a switch ends within 6.68 cycles of the
-       slower source.
-     - ``make clock-mux-layout``, runs/010
-     - at SS the top's lane registers take a slice clock phase shorter than
-       300 ps
-
-The hand-off views have the following limits as well.
+The sign-off's pending list is empty at the release (record 011). The hand-off views have the
+following limits.
 
 .. list-table::
    :header-rows: 1
@@ -862,3 +826,17 @@ The hand-off views have the following limits as well.
    * - The partitions' views carry no power.
      - The block's power and the top's IR run leave out the partitions'
        current, see "Power".
+   * - The top's lane registers take a slice clock phase of 280.7 ps at SS on
+       the layout's delays (``make clock-mux-layout``, runs/011), 281.2 ps of it
+       in steady running, from the duty-cycle shift of their clock trees; the
+       mux output keeps 306.0 ps and the slice clock pins 303.8 ps.
+     - None at the pins; the registers' pulse width is within sign-off's
+       pulse-width check. An inverter behind each slice mux's OR with
+       inverting leaf drivers kept 303.5 ps there on a copy of the layout and
+       is not in the flow.
+   * - Port budgets count from the register nearest each clock's mean arrival
+       in the top's timing with the partitions' views, as the hand-off
+       constraints write them out. Over every register, the partitions'
+       included, the mean in shift lies 25.6 ps (FF) to 43.2 ps (SS) earlier.
+     - A chip-level check that takes the mean over all of the block's
+       registers reads the scan inputs' hold that much tighter (runs/011).

@@ -1450,7 +1450,12 @@ delay and the summed IR drop.
 
 Flat timing reads both routed netlists with their parasitics and each mode's
 own constraints at the top, with the partition's own bounds added where the
-partition pins become module pins. Two items differ from either level alone:
+partition pins become module pins. The top's constraints are first written out
+by a session on the top with the partitions' timing views, so that the port
+budgets count from the same reference registers as in the top's sign-off and
+in the hand-off constraints; read flat, the mean arrival would be taken over the
+partitions' registers too, which in shift lies 25 to 45 ps earlier. Two items
+differ from either level alone:
 
 - In the functional modes each level bounds its own stretch of a chain's input
   and output to one core period (``scan_en`` is 0, and the equivalence run with

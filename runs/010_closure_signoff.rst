@@ -1,6 +1,10 @@
 Closure sign-off of both levels
 ===============================
 
+The commits that this record names (30e2434, ef5ee65, 972973e, 1997ee9, cdee427) were made in a
+working copy whose history was not kept; the same files stand in commits 884f779 to 91b4f61, and
+record 011 rebuilt both GDS files from them with the hashes given here.
+
 Both levels were built with the flow of record 009 (layout inputs of commit 30e2434, unchanged
 up to commit ef5ee65, from which both sign-off runs were made with ``--record``): the partition
 first, then the top on the partition's views and GDS. The own checks ran on the same pair.
