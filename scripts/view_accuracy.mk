@@ -23,6 +23,7 @@ define view_accuracy_session
 	VIEW_ACCURACY_PORT_NETLIST=$(VIEW_ACCURACY_IN)/port/6_final.v VIEW_ACCURACY_PORT_SPEF=$(VIEW_ACCURACY_IN)/port/6_final.spef \
 	VIEW_ACCURACY_TOP_NETLIST=$(VIEW_ACCURACY_IN)/top/6_final.v VIEW_ACCURACY_TOP_SPEF=$(VIEW_ACCURACY_IN)/top/6_final.spef \
 	VIEW_ACCURACY_FLAT_SDC=$(VIEW_ACCURACY_IN)/constraints/flat_top.sdc VIEW_ACCURACY_CONSTRAINTS=$(VIEW_ACCURACY_IN)/constraints \
+	VIEW_ACCURACY_FLAT_REFERENCE=$(VIEW_ACCURACY_IN)/reference/$(2)_$(3).sdc \
 	FLOW_HOME=$(FLOW_HOME) $(5) \
 	  $(OPENROAD_EXE) -threads $(VIEW_ACCURACY_THREADS) -no_splash -exit $(CURDIR)/scripts/view_accuracy.tcl \
 	  > $(4)/$(1)_$(2)_$(3).log 2>&1
@@ -34,7 +35,8 @@ view-accuracy-inputs:
 	mkdir -p $(addprefix $(VIEW_ACCURACY_IN)/,port top views constraints)
 	cp $(VIEW_ACCURACY_PORT_RESULTS)/6_final.v $(VIEW_ACCURACY_PORT_RESULTS)/6_final.spef $(VIEW_ACCURACY_IN)/port/
 	cp $(VIEW_ACCURACY_TOP_RESULTS)/6_final.v $(VIEW_ACCURACY_TOP_RESULTS)/6_final.spef $(VIEW_ACCURACY_IN)/top/
-	cp $(foreach corner,$(VIEW_ACCURACY_CORNERS),$(VIEW_ACCURACY_PORT_VIEWS)/ohp_port_$(corner).lib) $(VIEW_ACCURACY_IN)/views/
+	cp $(foreach corner,$(VIEW_ACCURACY_CORNERS),$(VIEW_ACCURACY_PORT_VIEWS)/ohp_port_$(corner).lib) \
+	  $(VIEW_ACCURACY_PORT_VIEWS)/ohp_port.lef $(VIEW_ACCURACY_IN)/views/
 	cp $(foreach mode,$(VIEW_ACCURACY_MODES),constraints/ohp_top_$(mode).sdc) scripts/flat_top.sdc $(VIEW_ACCURACY_IN)/constraints/
 	cd $(VIEW_ACCURACY_IN) && sha256sum port/* top/* views/* constraints/* > inputs.sha256
 
@@ -43,8 +45,13 @@ view-accuracy-inputs:
 view-accuracy: view-accuracy-inputs
 	rm -f $(VIEW_ACCURACY_DIR)/*.pins $(VIEW_ACCURACY_DIR)/*.log
 	status=0; \
+	mkdir -p $(VIEW_ACCURACY_IN)/reference; \
 	for corner in $(VIEW_ACCURACY_CORNERS); do \
 	  for mode in $(VIEW_ACCURACY_MODES); do \
+	    $(call flat_reference_session,$${mode},$${corner},$(VIEW_ACCURACY_IN)/reference,\
+	      FLAT_PORT_VIEWS=$(VIEW_ACCURACY_IN)/views FLAT_TOP_NETLIST=$(VIEW_ACCURACY_IN)/top/6_final.v \
+	      FLAT_TOP_SPEF=$(VIEW_ACCURACY_IN)/top/6_final.spef FLAT_CONSTRAINTS=$(VIEW_ACCURACY_IN)/constraints) || status=1; \
+	    tail -n 1 $(VIEW_ACCURACY_IN)/reference/$${mode}_$$corner.log; \
 	    for level in views flat; do \
 	      $(call view_accuracy_session,$${level},$${mode},$${corner},$(VIEW_ACCURACY_DIR)) || status=1; \
 	      tail -n 1 $(VIEW_ACCURACY_DIR)/$${level}_$${mode}_$$corner.log; \
@@ -70,7 +77,10 @@ view_accuracy_bad_untimed := no setup path
 
 view-accuracy-bad: view-accuracy-inputs
 	rm -rf $(VIEW_ACCURACY_BAD)
-	mkdir -p $(addprefix $(VIEW_ACCURACY_BAD)/,$(VIEW_ACCURACY_BAD_CASES))
+	mkdir -p $(addprefix $(VIEW_ACCURACY_BAD)/,$(VIEW_ACCURACY_BAD_CASES)) $(VIEW_ACCURACY_IN)/reference
+	$(call flat_reference_session,func_400g,slow,$(VIEW_ACCURACY_IN)/reference,\
+	  FLAT_PORT_VIEWS=$(VIEW_ACCURACY_IN)/views FLAT_TOP_NETLIST=$(VIEW_ACCURACY_IN)/top/6_final.v \
+	  FLAT_TOP_SPEF=$(VIEW_ACCURACY_IN)/top/6_final.spef FLAT_CONSTRAINTS=$(VIEW_ACCURACY_IN)/constraints)
 	status=0; \
 	$(foreach case,$(VIEW_ACCURACY_BAD_CASES),\
 	  if $(call view_accuracy_session,views,func_400g,slow,$(VIEW_ACCURACY_BAD)/$(case),\

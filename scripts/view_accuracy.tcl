@@ -53,13 +53,18 @@ if {$level eq "views"} {
   lappend libraries $::env(VIEW_ACCURACY_PORT_VIEWS)/ohp_port_$corner.lib
   set netlists [list $::env(VIEW_ACCURACY_TOP_NETLIST)]
   set parasitics [list $::env(VIEW_ACCURACY_TOP_SPEF)]
-  set sdc $constraints/ohp_top_$mode.sdc
+  set sdc $::env(VIEW_ACCURACY_FLAT_REFERENCE)
 } else {
   set netlists [list $::env(VIEW_ACCURACY_PORT_NETLIST) $::env(VIEW_ACCURACY_TOP_NETLIST)]
   set parasitics [list $::env(VIEW_ACCURACY_TOP_SPEF) $::env(VIEW_ACCURACY_PORT_SPEF)]
   set sdc $::env(VIEW_ACCURACY_FLAT_SDC)
 }
-foreach file [concat $libraries $netlists $parasitics [list $sdc $constraints/ohp_top_$mode.sdc]] {
+# the top's constraints written out by a session on the top with the partition's views, which the
+# views session reads and the flat wrapper sources, so that both count the port budgets from the
+# same registers
+# The views session reads the same file, so that a difference in a port path is the views' own.
+set flat_reference $::env(VIEW_ACCURACY_FLAT_REFERENCE)
+foreach file [concat $libraries $netlists $parasitics [list $sdc $constraints/ohp_top_$mode.sdc $flat_reference]] {
   if {![file readable $file] || [file size $file] == 0} {
     stop "missing or empty input $file"
   }
@@ -131,7 +136,7 @@ if {[llength $bare]} {
 }
 
 # constraints, with the clock trees built
-# The wrapper of the flat session sources the mode's own file through these two names.
+# The wrapper of the flat session reads the written constraints through these names.
 set ::clock_tree_built 1
 set flat_constraints $constraints
 set flat_mode $mode
@@ -146,7 +151,9 @@ set records [list [join [list session $level $mode $corner] \t]]
 
 # port budget references
 # The constraints count each port budget from the register nearest its clock's mean arrival.
-# Flat, the partitions' registers enter that mean, so the reference can differ between levels.
+# Flat, the partitions' registers enter that mean, so the register that each session would pick is
+# recorded; both sessions read the budgets as the written constraints give them.
+source /opt/signoff/sdc.tcl
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set words [at_mean_arrival $clock]
   if {[dict exists $words -reference_pin]} {

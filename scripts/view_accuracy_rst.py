@@ -74,13 +74,17 @@ def main(table_path, document_path):
            "instances as a timing view: one Liberty model a corner, written from the routed",
            "partition with its view constraints, and an abstract LEF. Flat timing reads the",
            "netlists and parasitics of both levels together. This page compares the slack of",
-           "every path through a partition pin on the views with its flat slack, for the",
-           f"layouts of {source}.", "", ""]
+           "every path through a partition pin on the views with its flat slack, for",
+           f"{source}.", "", ""]
 
     out += ["Comparison", "==========", "",
             "Each level is timed by the router's timer in a session of its own for every mode",
-            "at SS and FF, with the top's constraints of the mode. The flat sessions add the",
-            "bounds through partition pins that the flat timing script sets. For each partition",
+            "at SS and FF, with the top's constraints of the mode as a session on the top with",
+            "the partition's views writes them out, so that both levels count the port budgets",
+            "from the same registers. The flat sessions add the bounds through partition pins",
+            "and the exceptions that the flat timing script sets; in scan_shift that leaves",
+            "the functional groups' paths without hold checks, so they are compared in the",
+            "functional modes only. For each partition",
             "pin the worst setup and the worst hold path through it are found at both levels.",
             "The difference is the slack on the views minus the flat slack, and the views are",
             "pessimistic where it is not positive. A group fails the comparison when none of",
