@@ -840,3 +840,6 @@ following limits.
        included, the mean in shift lies 25.6 ps (FF) to 43.2 ps (SS) earlier.
      - A chip-level check that takes the mean over all of the block's
        registers reads the scan inputs' hold that much tighter (runs/011).
+       The register is picked among many within a few picoseconds of the
+       mean; with a pick 6.4 ps later at FF, flat timing reads ``scan_out[15]``
+       1.6 ps short of hold in shift.

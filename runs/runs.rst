@@ -143,3 +143,30 @@ Area is the cell area without macros, in um2.
      - 1,445
      - 0
      - 7,996
+   * - 011
+     - ``ohp_top``
+     - routed, scan input hold budget 30 ps early (taken back)
+     - +22.9 (router's extraction)
+     - 0
+     - +4.5 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 011
+     - ``ohp_port``
+     - release sign-off, same layout as 010
+     - +7.7
+     - 0
+     - +4.0 (shift, FF)
+     - 5
+     - 0
+     - 5,345
+   * - 011
+     - ``ohp_top``
+     - release sign-off, same layout as 010
+     - +22.4
+     - 0
+     - +8.6 (shift, FF)
+     - 1,445
+     - 0
+     - 7,996
