@@ -100,35 +100,42 @@ item.
 Release record
 ==============
 
-The entries below are filled in when the release is cut, from the runs of
-``make signoff`` and ``make handoff`` on the release commit.
+The entries below come from the release runs of record 011 and from ``make handoff`` in a clean
+checkout of the release commit.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Entry
-     - Value (filled in at release)
+     - Value
    * - release commit
-     -
+     - d3135b4 (the top's release run); the partition's release run was made
+       from commit 26a8673, and no file that it reads changed between the two
    * - sign-off verdict, ``ohp_port``
-     -
+     - ``SIGNOFF PASS ohp_port: 28 passed`` (``signoff run --release``)
    * - sign-off verdict, ``ohp_top``
-     -
+     - ``SIGNOFF PASS ohp_top: 30 passed`` (``signoff run --release``)
    * - own checks (floorplan, flow, spare cells, scan shift, four-state, flat
        timing)
-     -
+     - all pass on the released pair: ``make checks``, ``port-flow-check``,
+       ``top-flow-check``, ``own-simulations`` (with ``scan-shift-x``),
+       ``flat-timing`` and ``flat-bad-input``, ``clock-mux-layout`` and its
+       bad cases, ``view-accuracy-doc`` and ``view-accuracy-bad``
    * - summed IR drop (``make ir-sum``)
-     -
+     - PASS, 1.43% on VDD and 1.70% on VSS (limit 2%)
    * - bundle check (``make check-handoff``)
-     -
+     - ``check_handoff: PASS`` (40 files, the GDS files the judged ones; every
+       stand-alone SDC times as the committed one), in a clean checkout of
+       the release commit; ``make check-handoff-bad`` and ``make
+       handoff-sdc-bad`` fail on every damaged copy as they must
    * - SHA-256 of ``MANIFEST.sha256``
-     -
+     - ``7d8330e2881dd1974ea37f7597f7ad3c0d41c7fdcd8f78bfa1c26529451b3dd3``
    * - SHA-256 of the top's GDS
-     -
+     - ``3c62b14e1d0c2c689bf66610c195ca72a0cbf88e02e29cd72e8afb97b90497c7``
    * - SHA-256 of the partition's GDS
-     -
+     - ``8367b8d003eb3c2057df204be52d523c6c991651c8de4ef2322c0b4dd80cfa22``
    * - rows of the pending list
-     -
+     - none
    * - run record of the release
-     -
+     - runs/011
