@@ -153,6 +153,10 @@ stock block's classes, LVS pass, IR drop 0.99% (VDD), power 297.9 mW at TT, cloc
 coverage 100% of lines and branches, mutants 96.7% of 30 and 80% of 20 in control logic. The
 summed IR drop (``make ir-sum`` on both release runs) is 1.43% on VDD and 1.70% on VSS.
 
+A clean clone of commit 04efe1b (the code of the release commit and the view accuracy table)
+ran the landing gate (``.ci/run``, an empty home folder) in 32 minutes, passed, and wrote the
+same two GDS files.
+
 Excerpts: ``SIGNOFF PASS ohp_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
 levels, faults`` and ``SIGNOFF PASS ohp_top: 30 passed; not applicable: frozen, antenna, rebuilt,
 faults``.
