@@ -65,6 +65,18 @@ $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.sha256 | top-final
 	    CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_SDC=$(CURDIR)/constraints/ohp_top_views.sdc \
 	    ABSTRACT_DIR=$(TOP_VIEWS) || exit 1; \
 	done
+	$(TOP_KEEPOUT_OPEN)
 
 .PHONY: top-views
 top-views: $(TOP_VIEW_FILES)
+
+# keep-out of the abstract open below M5, and on M5 to M7 wherever the merged layout leaves it free
+# The abstract is written over the whole outline first, as at release 1.0, and kept as
+# ohp_top_closed.lef for the bad case of the keep-out placement. The keep-out is the routed DEF's
+# blockage, and the shapes over it come from the merged GDS, the partitions' included.
+TOP_KEEPOUT_OPEN = mv $(TOP_VIEWS)/ohp_top.lef $(TOP_VIEWS)/ohp_top_closed.lef && \
+  python3 scripts/keepout.py open --floorplan $(TOP_RESULTS)/6_final.def --gds $(TOP_RESULTS)/6_final.gds \
+    --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_VIEWS)/ohp_top_closed.lef $(TOP_VIEWS)/ohp_top.lef \
+    > $(TOP_VIEWS)/keepout.txt && cat $(TOP_VIEWS)/keepout.txt
+$(eval $(call content_stamp,$(TOP_VIEWS)/keepout.sha256,scripts/keepout.py))
+$(TOP_VIEW_FILES): $(TOP_VIEWS)/keepout.sha256
