@@ -197,3 +197,13 @@ handoff-sdc-bad:
 	    echo "$(case): failed, but not on its endpoints"; tail -n 2 $(HANDOFF_BAD)/sdc/$(case).txt; status=1; \
 	  fi;) \
 	exit $$status
+
+# the top's abstract against the keep-out of its floorplan, read from the judged DEF, and against the
+# merged layout of the bundle, with damaged copies closed as at release 1.0, closed on M5 to M7 alone,
+# with M6's shapes in the keep-out left bare and with M2 open over the outline
+HANDOFF_CHECK += --floorplan ohp_top=$(call handoff_def,ohp_top) --layer-map $(ASAP7)/KLayout/asap7.lyt
+HANDOFF_BAD_CASES += keepout_closed keepout_upper keepout_bare keepout_dropped
+handoff_bad_keepout_closed := ohp_top/keepout_lower
+handoff_bad_keepout_upper := ohp_top/keepout_upper
+handoff_bad_keepout_bare := ohp_top/keepout_upper
+handoff_bad_keepout_dropped := ohp_top/outline

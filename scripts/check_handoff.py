@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import keepout
+
 LEVELS = ("ohp_port", "ohp_top")
 MODES = ("func_400g", "func_4x100g", "scan_shift")
 CORNERS = ("slow", "typical", "fast")
@@ -412,6 +414,15 @@ def bundle_command(arguments):
         if f"{level}.v" in netlists[level]:
             known[level] = netlists[level][f"{level}.v"]
     check_partitions(verdicts, netlists["ohp_top"].get("ohp_top.v"), netlists["ohp_port"].get("ohp_port.v"))
+
+    # the top's abstract against the keep-out of its floorplan and the merged layout
+    floorplans = dict(pair.split("=", 1) for pair in arguments.floorplan if "=" in pair)
+    if "ohp_top" in floorplans and arguments.layer_map:
+        keepout.check_abstract(verdicts, "ohp_top", bundle / "ohp_top/ohp_top.lef", floorplans["ohp_top"],
+                               bundle / "ohp_top/ohp_top.gds", arguments.layer_map)
+    else:
+        verdicts.item(False, "ohp_top/keepout", "no floorplan DEF or layer map given for the keep-out")
+
     # the top was laid out and judged on these views of the partition
     for name in ["ohp_port.lef"] + [f"ohp_port_{corner}.lib" for corner in CORNERS]:
         path = bundle / "ohp_port" / name
@@ -550,6 +561,8 @@ def main():
     bundle.add_argument("bundle")
     bundle.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH")
     bundle.add_argument("--kit-lef", action="append", default=[], metavar="LEF")
+    bundle.add_argument("--floorplan", action="append", default=[], metavar="LEVEL=DEF")
+    bundle.add_argument("--layer-map", metavar="LYT")
     bundle.set_defaults(run=bundle_command)
     sources = commands.add_parser("sources", help="files to be copied against the sign-off's hashes")
     sources.add_argument("files", nargs="+", metavar="LEVEL:FILE")

@@ -36,6 +36,21 @@ def drop_group(text, header):
     raise ValueError(f"{header} never closes")
 
 
+def obstruct_outline(text, macro, layers):
+    """The macro's OBS with the given layers obstructed over the whole outline, or dropped where False."""
+    start = text.index(f"MACRO {macro}\n")
+    width, height = re.search(r"^  SIZE (\S+) BY (\S+) ;", text[start:], re.M).groups()
+    obs = re.compile(r"^  OBS\n.*?^  END\n", re.M | re.S).search(text, start)
+
+    def rewrite(match):
+        if match.group(1) not in layers:
+            return match.group(0)
+        outline = layers[match.group(1)]
+        return f"    LAYER {match.group(1)} ;\n     RECT  0 0 {width} {height} ;\n" if outline else ""
+    body = re.sub(r"^    LAYER (\S+) ;\n(?:     RECT .*\n)*", rewrite, obs.group(0), flags=re.M)
+    return text[:obs.start()] + body + text[obs.end():]
+
+
 def main():
     case, folder = sys.argv[1], Path(sys.argv[2])
     if case == "gds_byte":
@@ -74,6 +89,27 @@ def main():
     elif case == "sdc_procedures":
         path = folder / "ohp_port/ohp_port_func_400g_slow.sdc"
         replace(path, path.read_bytes() + b"source /opt/signoff/sdc.tcl\n")
+        relist(folder, path)
+    elif case in ("keepout_closed", "keepout_upper", "keepout_dropped"):
+        # closed as the release abstract was, closed on M5 to M7 alone, and open on M2 everywhere
+        path = folder / "ohp_top/ohp_top.lef"
+        text = path.read_text()
+        if case == "keepout_closed":
+            layers = {name: True for name in re.findall(r"^    LAYER (\S+) ;", text, re.M)}
+        else:
+            layers = {"M5": True, "M6": True, "M7": True} if case == "keepout_upper" else {"M2": False}
+        replace(path, obstruct_outline(text, "ohp_top", layers).encode())
+        relist(folder, path)
+    elif case == "keepout_bare":
+        # the layout's M6 shapes over the keep-out left bare: the M6 rectangles that reach no edge of the outline
+        path = folder / "ohp_top/ohp_top.lef"
+        text = path.read_text()
+        width, height = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M).groups()
+        edges = {"0", width, height}
+        block = re.search(r"^    LAYER M6 ;\n((?:     RECT .*\n)+)", text, re.M)
+        kept = [line for line in block.group(1).splitlines(keepends=True) if edges & set(line.split()[1:5])]
+        assert len(kept) < block.group(1).count("\n"), "no M6 rectangle inside the outline"
+        replace(path, (text[:block.start(1)] + "".join(kept) + text[block.end(1):]).encode())
         relist(folder, path)
     elif case == "source_gds":
         folder.mkdir(parents=True, exist_ok=True)
