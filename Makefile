@@ -16,6 +16,7 @@ include tools/pnr.mk
 include flow/ohp_top/top.mk flow/handoff.mk
 include tools/scan_shift.mk tools/reset_x.mk tools/flat.mk tools/clock_mux.mk tools/latency.mk
 include scripts/ir_sum.mk scripts/view_accuracy.mk
+include tools/keepout.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module ohp_top scripts/lint_kit.vlt \
