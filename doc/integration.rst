@@ -345,7 +345,7 @@ about 1 um.
    * - notches of P1 and P2 with the channel between them
      - x = 84.900 to 126.966 um, y = 144.378 to 186.606 um
      - runs/009
-   * - halo around the keep-out
+   * - margin of the notches around the keep-out
      - 1.019 um west, 1.047 um east, 1.120 um south, 1.108 um north
      - runs/009
    * - cells and rows in the keep-out
@@ -380,9 +380,70 @@ The block's own shapes that cross the keep-out are all on M5 and above:
      - three VDD and three VSS straps of the top, which are block supply pins
      - runs/009
 
-The monitor's connections must therefore reach it from above M7, or on M5 to M7
-only where the routed layout leaves room. The chip's grid above M7 is free to
-cross the keep-out.
+The top's LEF abstract shows the keep-out as the layout leaves it. It has no
+obstruction on M1 to M4 or on the implant layers inside the keep-out, and on M5
+to M7 it obstructs only the layout's own shapes there, partitions' shapes
+included, as read from the merged GDS. Outside the keep-out it obstructs the
+whole outline on M1 to M7. The pins are those of the release abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 46 18
+
+   * - Layer
+     - Obstructed in the keep-out
+     - Free for the chip
+     - Source
+   * - M1 to M4
+     - none
+     - all 1,600 um²
+     - runs/015
+   * - M5
+     - 61.2 um²
+     - 1,538.8 um²
+     - runs/015
+   * - M6
+     - 317.7 um²
+     - 1,282.3 um²
+     - runs/015
+   * - M7
+     - 130.6 um², the six supply straps
+     - 1,469.4 um²
+     - runs/015
+
+The monitor may use M1 to M4 over the whole keep-out, and M5 to M7 wherever
+the abstract leaves them free. Its connections reach it on M5 to M7 between
+the block's shapes or from above M7, and the chip's grid above M7 is free to
+cross the keep-out. M5 and M6 are both free over 1,236.4 um² of the keep-out
+(runs/015).
+
+The abstract's obstructions end at the keep-out's edge, and the block's own
+shapes below M5 stand close to it on two sides. In the partitions' notches,
+to the north and south and off the corners, the nearest stand 1.0 to 1.4 um
+away. To the west and east, where the top's rows and channel wiring end at
+the keep-out, they stand 5 nm away on M1, 18 nm on M2 and 0.10 to 0.23 um on M3
+and M4 (runs/015). The monitor must therefore keep its shapes on M1 to M4 at
+least one minimum spacing of their layer inside the keep-out's west and east
+edges.
+
+Three VDD and three VSS straps of the top cross the keep-out on M7. They are
+block supply pins, so the monitor may take its supply from them, or from the
+chip's grid above M7. Under the straps M5 and M6 are both free over 99.4 um²,
+which leaves room for stacked vias down to M4 under each strap (runs/015).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Net
+     - Straps over the keep-out, left edges, 0.544 um wide
+     - Source
+   * - VDD
+     - x = 93.641, 107.471 and 121.301 um
+     - runs/015
+   * - VSS
+     - x = 92.553, 106.383 and 120.213 um
+     - runs/015
 
 
 Power supply
@@ -799,6 +860,9 @@ following hold:
 - The top's netlist connects the four partitions by the partition's pins.
 - The GDS files and the partition's views are those that the sign-off reports
   record.
+- The top's abstract has no obstruction on M1 to M4 over the keep-out of the
+  routed DEF, obstructs M5 to M7 in it only over the merged GDS's own shapes and
+  every one of them, and obstructs the rest of the outline on M1 to M7.
 
 
 Open items
@@ -816,10 +880,6 @@ following limits.
    * - The kit's SRAM has no layout.
      - The 16 SRAM cells are empty in the block's GDS, and the chip must merge
        an SRAM layout before its own DRC and LVS.
-   * - The top's LEF abstract obstructs M1 to M7 over the whole outline
-       (``make top-views`` on the runs/010 top).
-     - The keep-out is not open in the abstract, so the monitor cannot be
-       placed against it as written.
    * - The block's timing views are written in 400G mode only.
      - 4x100G timing at chip level needs the netlist and parasitics with the
        ``func_4x100g`` constraints.
