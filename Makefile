@@ -105,7 +105,7 @@ own-checks: checks port-flow-check top-flow-check own-simulations own-timing vie
 
 # SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending
 SIGNOFF_ARGS ?=
-signoff: port-views top-final
+signoff: port-views top-views top-final
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	signoff run signoff/ohp_port.toml -j 8 $(SIGNOFF_ARGS) || status=1; \

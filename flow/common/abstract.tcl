@@ -19,7 +19,12 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 set name $::env(DESIGN_NAME)
-write_timing_model -corner $corner -library_name ${name}_$corner $::env(ABSTRACT_DIR)/${name}_$corner.lib
+# A level with a view for each mode names the mode in the view.
+set view ${name}_$corner
+if {[info exists ::env(ABSTRACT_MODE)]} {
+  set view ${name}_$::env(ABSTRACT_MODE)_$corner
+}
+write_timing_model -corner $corner -library_name $view $::env(ABSTRACT_DIR)/$view.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
 }

@@ -55,15 +55,22 @@ $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	mv $(TOP_RESULTS)/$*.odb.def $@
 
 # the top's own abstract and timing views, one corner a session, for the hand-off
+# The mode pins choose the slice and test clocks, which a view cannot follow, so each mode has
+# views of its own, each written from the mode's view constraints.
 TOP_VIEWS := $(TOP_WORK)/abstract
-TOP_VIEW_FILES := $(TOP_VIEWS)/ohp_top.lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/ohp_top_$(corner).lib)
-$(eval $(call content_stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_WORK)/inputs.sha256 constraints/ohp_top_views.sdc flow/common/abstract.tcl))
+TOP_VIEW_MODES := func_400g func_4x100g scan_shift
+TOP_VIEW_FILES := $(TOP_VIEWS)/ohp_top.lef \
+  $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow fast typical,$(TOP_VIEWS)/ohp_top_$(mode)_$(corner).lib))
+$(eval $(call content_stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_WORK)/inputs.sha256 \
+  $(foreach mode,$(TOP_VIEW_MODES),constraints/ohp_top_views_$(mode).sdc) flow/common/abstract.tcl))
 
 $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.sha256 | top-final
-	for corner in slow fast typical; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_SDC=$(CURDIR)/constraints/ohp_top_views.sdc \
-	    ABSTRACT_DIR=$(TOP_VIEWS) || exit 1; \
+	for mode in $(TOP_VIEW_MODES); do \
+	  for corner in slow fast typical; do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner \
+	      CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_MODE=$$mode \
+	      ABSTRACT_SDC=$(CURDIR)/constraints/ohp_top_views_$$mode.sdc ABSTRACT_DIR=$(TOP_VIEWS) || exit 1; \
+	  done; \
 	done
 	$(TOP_KEEPOUT_OPEN)
 

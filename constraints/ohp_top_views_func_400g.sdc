@@ -28,7 +28,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # mode
-# The views are written in 400G mode, the mode that spans the most registers on one clock.
+# Every port in 400G mode. The mode pins choose the slice clocks, which a timing view cannot
+# follow, so each mode has a view of its own.
 set_case_analysis 1 [get_ports rx_p*_mode_400g]
 # functional clocks at the test muxes, clock gates without test enable
 set_case_analysis 0 [get_ports scan_mode]
