@@ -28,9 +28,13 @@ handoff_process_slow := SS
 handoff_process_typical := TT
 handoff_process_fast := FF
 
+# timing views: the partition's serve every mode, the top has views of its own for each mode
+handoff_libs = $(if $(filter ohp_top,$(1)),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib)),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib))
+
 handoff_sources = $(addprefix $(HANDOFF_RESULTS_$(1))/,6_final.gds 6_final.def 6_final.v scan_chains.txt) \
-  $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF_SIGNOFF_$(1))/report.json \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib $(HANDOFF_PARASITICS_$(1))/$(handoff_process_$(corner)).spef) \
+  $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF_SIGNOFF_$(1))/report.json $(addprefix $(HANDOFF_VIEWS_$(1))/,$(call handoff_libs,$(1))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS_$(1))/$(handoff_process_$(corner)).spef) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/timing/$(mode)/$(handoff_process_$(corner))/sta.tsv))
 HANDOFF_SOURCES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)))
@@ -97,7 +101,8 @@ handoff:
 	  cp $(HANDOFF_RESULTS_$(level))/6_final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
 	  cp $(HANDOFF_RESULTS_$(level))/scan_chains.txt $(HANDOFF_DIR)/$(level)/$(level)_scan_chains.txt && \
 	  cp $(HANDOFF_VIEWS_$(level))/$(level).lef $(HANDOFF_DIR)/$(level)/ && \
-	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_VIEWS_$(level))/$(level)_$(corner).lib $(HANDOFF_DIR)/$(level)/ && \
+	  cp $(addprefix $(HANDOFF_VIEWS_$(level))/,$(call handoff_libs,$(level))) $(HANDOFF_DIR)/$(level)/ && \
+	  $(foreach corner,$(HANDOFF_CORNERS),\
 	  cp $(HANDOFF_PARASITICS_$(level))/$(handoff_process_$(corner)).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef && ) \
 	  true; } || exit 1;)
 
@@ -148,6 +153,11 @@ handoff_bad_manifest_byte := manifest
 handoff_bad_empty_spef := ohp_port/complete
 handoff_bad_physical_dropped := ohp_top/physical
 handoff_bad_sdc_procedures := ohp_port/ohp_port_func_400g_slow.sdc
+# the top's views of each mode: one mode's view under another's name, a mode's view missing, a view cut short
+HANDOFF_BAD_CASES += view_swapped view_missing view_cut
+handoff_bad_view_swapped := ohp_top/views/ohp_top_func_4x100g_fast.lib
+handoff_bad_view_missing := ohp_top/complete
+handoff_bad_view_cut := ohp_top/views/ohp_top_scan_shift_slow.lib
 
 check-handoff-bad:
 	@[ -s $(HANDOFF_DIR)/MANIFEST.sha256 ] || { echo "check-handoff-bad: no bundle in $(HANDOFF), run make handoff first"; exit 1; }

@@ -48,9 +48,16 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def view_names(level):
+    """Timing views: the partition's serve every mode, the top has views of its own for each mode."""
+    if level == "ohp_top":
+        return [f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    return [f"{level}_{corner}.lib" for corner in CORNERS]
+
+
 def expected_files(level):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_physical.v", f"{level}_scan_chains.txt"]
-    names += [f"{level}_{corner}.lib" for corner in CORNERS]
+    names += view_names(level)
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return names
@@ -200,6 +207,54 @@ def liberty_pins(path, cell):
     return pins
 
 
+LIBRARY = re.compile(r'^\s*library\s*\(\s*"?([^")]+)"?\s*\)', re.M)
+CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")]+)"?\s*\)', re.M)
+PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)')
+RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"')
+# the clock pins that capture the lane inputs in each mode of the top's views
+LANE_CLOCKS = {"func_400g": re.compile(r"rx_p\d_clk$"), "func_4x100g": re.compile(r"rx_p\d_l\d_clk$"),
+               "scan_shift": re.compile(r"scan_clk$")}
+
+
+def check_view(verdicts, path, level, mode):
+    """A view names itself as its file, holds the one cell, closes every group and, for a mode of
+    the top, times the lane inputs against that mode's clocks only."""
+    text = path.read_text()
+    library = LIBRARY.search(text)
+    cells = CELL.findall(text)
+    problems = []
+    if not library or library.group(1) != path.stem:
+        problems.append(f"library {library.group(1) if library else 'missing'}, not {path.stem}")
+    if cells != [level]:
+        problems.append(f"cells {', '.join(cells) or 'none'}, not {level}")
+    if text.count("{") != text.count("}"):
+        problems.append(f"{text.count('{')} groups opened and {text.count('}')} closed")
+    checks = len(re.findall(r"timing_type\s*:\s*(?:setup|hold)_rising", text))
+    if not checks:
+        problems.append("no setup or hold arc")
+    lanes = 0
+    if mode:
+        pin = None
+        others = set()
+        for line in text.splitlines():
+            header = PIN.match(line)
+            if header:
+                pin = header.group(1)
+                continue
+            related = RELATED.match(line)
+            if related and pin and re.match(r"rx_p\d_l\d_data", pin):
+                lanes += 1
+                if not LANE_CLOCKS[mode].match(related.group(1)):
+                    others.add(related.group(1))
+        if not lanes:
+            problems.append("no arc at the lane inputs")
+        if others:
+            problems.append(f"lane inputs timed against {', '.join(sorted(others)[:3])}, no clock of {mode}")
+    return verdicts.item(not problems, f"{level}/views/{path.name}",
+                         "; ".join(problems) or f"library {path.stem}, {checks} setup and hold arcs"
+                         + (f", {lanes} lane arcs on the clocks of {mode}" if mode else ""))
+
+
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
 CONNECTION = re.compile(r"\.([A-Za-z_][\w$]*)\s*\(\s*(\{[^}]*\}|[^()]*)\s*\)")
@@ -307,9 +362,12 @@ def check_level(verdicts, bundle, level, physical, reports, known):
             verdicts.item(netlists[name]["found"] and bool(netlists[name]["ports"]), f"{level}/{name}",
                           f"module {level} with {len(netlists[name]['ports'])} port bits and "
                           f"{len(netlists[name]['instances'])} instances")
+    for name in view_names(level):
+        if name in present:
+            mode = next((mode for mode in MODES if name.startswith(f"{level}_{mode}_")), None)
+            check_view(verdicts, folder / name, level, mode)
     if lef:
-        for corner in CORNERS:
-            name = f"{level}_{corner}.lib"
+        for name in view_names(level):
             if name in present:
                 compare_pins(verdicts, f"{level}/{name}", lef, liberty_pins(folder / name, level), f"cell {level} of {name}")
         for name, netlist in netlists.items():

@@ -111,6 +111,17 @@ def main():
         assert len(kept) < block.group(1).count("\n"), "no M6 rectangle inside the outline"
         replace(path, (text[:block.start(1)] + "".join(kept) + text[block.end(1):]).encode())
         relist(folder, path)
+    elif case == "view_swapped":
+        path = folder / "ohp_top/ohp_top_func_4x100g_fast.lib"
+        replace(path, (folder / "ohp_top/ohp_top_func_400g_fast.lib").read_bytes())
+        relist(folder, path)
+    elif case == "view_missing":
+        (folder / "ohp_top/ohp_top_scan_shift_typical.lib").unlink()
+    elif case == "view_cut":
+        path = folder / "ohp_top/ohp_top_scan_shift_slow.lib"
+        data = path.read_bytes()
+        replace(path, data[:data.rindex(b"\n", 0, len(data) // 2) + 1])
+        relist(folder, path)
     elif case == "source_gds":
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "6_final.gds").write_bytes(flip_byte(Path(sys.argv[3]).read_bytes()))
