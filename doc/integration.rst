@@ -793,8 +793,10 @@ file whose hash the sign-off report records.
        empty
    * - ``<level>.lef``
      - abstract
-   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
-     - timing views at SS, TT and FF
+   * - ``ohp_port_slow.lib``, ``ohp_port_typical.lib``, ``ohp_port_fast.lib``
+     - the partition's timing views at SS, TT and FF, each for every mode
+   * - ``ohp_top_<mode>_<corner>.lib``
+     - the block's timing views, one for each mode at each corner, nine in all
    * - ``<level>.v``
      - final netlist
    * - ``<level>_physical.v``
@@ -811,6 +813,57 @@ file whose hash the sign-off report records.
 
 The sign-off extracts the layout once and times every corner on that
 extraction, so the three SPEF files of a level hold the same parasitics.
+
+The mode pins of ``ohp_top`` choose the clocks of its slices (``rx_p{P}_mode_400g``)
+and the shift clock (``scan_mode``). A timing view cannot make an arc depend on
+a pin, so a single view would carry the arcs of every mode at once, and the
+chip could not turn the wrong ones off by case analysis on the block's pins.
+The block therefore has a view for each mode, written from the routed layout
+with that mode's clocks and case analysis, one corner a session and without a
+driving cell on any port. The partition's views serve every mode, because its
+mode pin only steers data inside it, and the top disables their 400G-only arcs
+in 4x100G mode. Chip-level timing reads the block's view of the mode that it
+times, with the chip's own clocks on the pins that the mode uses and the chip's
+own drivers on the block's inputs.
+
+Each stand-alone SDC goes with the views of its own mode and corner. The SDC
+and the view describe the same timing in two readings of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 22 26
+
+   * - Stand-alone constraints of the block
+     - Timing view of the block
+     - Clocks of the view's checks at the lane inputs
+     - Read with the block's netlist and
+   * - ``ohp_top_func_400g_<corner>.sdc``
+     - ``ohp_top_func_400g_<corner>.lib``
+     - ``rx_p{P}_clk``
+     - ``ohp_port_<corner>.lib``, ``ohp_top_<corner>.spef``
+   * - ``ohp_top_func_4x100g_<corner>.sdc``
+     - ``ohp_top_func_4x100g_<corner>.lib``
+     - ``rx_p{P}_l{L}_clk``
+     - ``ohp_port_<corner>.lib``, ``ohp_top_<corner>.spef``
+   * - ``ohp_top_scan_shift_<corner>.sdc``
+     - ``ohp_top_scan_shift_<corner>.lib``
+     - ``scan_clk``
+     - ``ohp_port_<corner>.lib``, ``ohp_top_<corner>.spef``
+
+The SDC times the block's netlist with the partition's views and the block's
+parasitics, and counts the port budgets from the block's reference registers.
+The view times the block as one cell, and its arcs hold the block's own clock
+insertion delay, so the chip's paths are timed through to the block's
+registers and the budgets are not needed there.
+
+Against flat timing at the block's ports, the views agree within -1.3 to +1.0 ps
+in both functional modes and within -6.8 to +5.7 ps in shift, where the chains
+of the partitions pass through the partition's views (SS and FF, runs/016). A
+single view with the mode pins free was up to 54.0 ps pessimistic at the lane
+inputs and up to 14.0 ps optimistic at the chain outputs in shift (runs/016).
+The TT views are written in the same way but not compared, since flat timing
+runs at SS and FF only. Each port's figures are in *Tofana-OHP timing view
+accuracy*, section "Views of the top".
 
 The committed constraints count each port budget from the port register
 nearest the mean arrival of its clock, which a procedure of the sign-off
@@ -853,6 +906,9 @@ following hold:
 - The manifest lists every file with its hash, and no file is missing or empty.
 - The pins of the LEF, the Liberty views and both netlists agree in name and
   direction.
+- Each Liberty view is named as its file, holds the one cell and closes every
+  group, and each of the block's views times the lane inputs against the
+  clocks of its own mode only.
 - Only the physical netlist holds fill, tap and decap cells.
 - The chain list matches the netlist.
 - Each SPEF names its level, and each SDC stands alone and names only ports of
@@ -880,9 +936,6 @@ following limits.
    * - The kit's SRAM has no layout.
      - The 16 SRAM cells are empty in the block's GDS, and the chip must merge
        an SRAM layout before its own DRC and LVS.
-   * - The block's timing views are written in 400G mode only.
-     - 4x100G timing at chip level needs the netlist and parasitics with the
-       ``func_4x100g`` constraints.
    * - The partitions' views carry no power.
      - The block's power and the top's IR run leave out the partitions'
        current, see "Power".
