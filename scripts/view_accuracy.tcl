@@ -16,24 +16,10 @@ if {$level ni {views flat}} {
 }
 
 # groups timed in this mode
-set groups {}
-if {[catch {open $::env(VIEW_ACCURACY_GROUPS)} channel]} {
-  stop "groups not read: $channel"
+source [file join [file dirname [file normalize [info script]]] view_accuracy_ports.tcl]
+if {[catch {read_groups $::env(VIEW_ACCURACY_GROUPS) $mode} groups]} {
+  stop "groups not read: $groups"
 }
-foreach line [split [read $channel] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  if {[llength $line] < 3} {
-    stop "group line without pins: $line"
-  }
-  set patterns [lassign $line name modes]
-  if {$mode in [split $modes ,]} {
-    dict set groups $name $patterns
-  }
-}
-close $channel
 if {![dict size $groups]} {
   stop "no group is timed in mode $mode"
 }
@@ -206,11 +192,72 @@ foreach failure $failures {
   lappend records [join [list failed $failure] \t]
 }
 lappend records [join [list complete $timed $seconds] \t]
-set channel [open $out/${level}_${mode}_$corner.pins w]
-puts $channel [join $records \n]
-close $channel
+write_records $out/${level}_${mode}_$corner.pins $records
+set summary "$timed pins in [dict size $groups] groups"
+
+# the top's ports, for the comparison with the top's own views
+# The session on the partition's views ends here. Flat, the port budgets are moved from their reference registers
+# to fixed times, because the top's views hold no register to count from. Each budget counts
+# from the flat arrival of its clock at the reference register, the middle of early and late,
+# and the session on the top's views reads the same times from the file written here.
+if {$level eq "flat" && [info exists ::env(VIEW_ACCURACY_TOP_GROUPS)]} {
+  set port_started [clock milliseconds]
+  set port_failures {}
+  if {[catch {read_groups $::env(VIEW_ACCURACY_TOP_GROUPS) $mode} top_groups]} {
+    stop "top groups not read: $top_groups"
+  }
+  set offsets {}
+  set budgets {}
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+  foreach command [sdc_commands $flat_reference] {
+    if {![regexp {^set_(input|output)_delay } $command]} {
+      continue
+    }
+    if {![regexp $pattern $command -> direction value clock limit reference ports]} {
+      stop "port budget not understood: [string range $command 0 160]"
+    }
+    if {![dict exists $offsets $clock $reference]} {
+      with_output_to_variable text {report_arrival -digits 3 [get_pins $reference]}
+      set head "($clock ^) r "
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        stop "no rising arrival of $clock at the reference register $reference"
+      }
+      dict set offsets $clock $reference [expr {($early + $late) / 2}]
+    }
+    set offset [dict get $offsets $clock $reference]
+    set fixed [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
+    unset_${direction}_delay -clock [get_clocks $clock] -$limit [get_ports $ports]
+    lappend budgets [format "set_%s_delay %.3f -clock \[get_clocks {%s}\] -%s -add_delay \[get_ports {%s}\]" \
+      $direction $fixed $clock $limit $ports]
+  }
+  if {![llength $budgets]} {
+    stop "no port budget in $flat_reference"
+  }
+  set fixed_budgets $out/budgets_${mode}_$corner.sdc
+  write_records $fixed_budgets $budgets
+  read_sdc $fixed_budgets
+
+  set top_records [list [join [list session $level $mode $corner] \t]]
+  dict for {clock references} $offsets {
+    dict for {reference offset} $references {
+      lappend top_records [join [list reference $clock [format %.2f $offset] $reference] \t]
+    }
+  }
+  lappend top_records {*}[port_records $top_groups port_failures]
+  set ports [llength [lsearch -all $top_records "pin\t*"]]
+  set seconds [format %.1f [expr {([clock milliseconds] - $port_started) / 1000.0}]]
+  foreach failure $port_failures {
+    lappend top_records [join [list failed $failure] \t]
+  }
+  lappend top_records [join [list complete $ports $seconds] \t]
+  write_records $out/${level}_${mode}_$corner.ports $top_records
+  lappend failures {*}$port_failures
+  append summary ", $ports top port paths in [dict size $top_groups] groups"
+}
 
 if {[llength $failures]} {
   stop [join $failures {; }]
 }
-puts "view_accuracy: PASS $level $mode $corner, $timed pins in [dict size $groups] groups, $seconds s"
+set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
+puts "view_accuracy: PASS $level $mode $corner, $summary, $seconds s"

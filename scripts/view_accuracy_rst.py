@@ -47,12 +47,88 @@ def mode_corner(mode, corner):
     return f"{mode} at {corner_name(corner)}"
 
 
-def main(table_path, document_path):
-    text = pathlib.Path(table_path).read_text()
+def read_table(path):
+    text = pathlib.Path(path).read_text()
     found = sections(text)
     result = section(found, "result")
     if result != ["  PASS"]:
-        raise TableError("the table did not pass: " + "; ".join(line.strip() for line in result))
+        raise TableError(f"{path} did not pass: " + "; ".join(line.strip() for line in result))
+    return text, found
+
+
+def top_views(found):
+    """The section on the top's own views, from the top's table."""
+    definitions = rows(found, "groups", 3)
+    groups = rows(found, "slack by group", 16)
+    cases = rows(found, "pin differences by mode and corner", 8)
+    modes = []
+    for row in groups:
+        if row[0] not in modes:
+            modes.append(row[0])
+
+    out = ["Views of the top", "================", "",
+           "The hand-off has a timing view of ``ohp_top`` for each mode and corner",
+           "(``ohp_top_<mode>_<corner>.lib``), written from the routed top with the view",
+           "constraints of its mode. Each is compared here with flat timing at the top's own",
+           "ports. The view is the one cell of a design with the top's ports and reads the",
+           "mode's constraints as written out for flat timing, less the commands on the top's",
+           "inner pins and cells. The view holds no register to count the port budgets from,",
+           "so the flat session counts each budget from the flat arrival of its clock at the",
+           "reference register, the middle of early and late, and both sessions read the",
+           "budgets as those fixed times. The slacks are therefore within a few picoseconds",
+           "of the top's own timing, and their difference is the view's own.", ""]
+    out += list_table(["Group", "Top ports", "Modes"],
+                      [[group, ", ".join(f"``{pattern}``" for pattern in patterns.split()), modes_text.replace(",", ", ")]
+                       for group, modes_text, patterns in definitions],
+                      [14, 56, 30])
+    out += ["The reset pins, the mode pins and ``ring_node_id`` are bounds without a hold",
+            "check and are not compared. In scan_shift the functional inputs are not",
+            "compared, because flat timing leaves hold into the scan flops' data pins",
+            "unjudged in shift.", ""]
+    body = []
+    for mode, corner, group, pins, setup, setup_flat, setup_difference, setup_verdict, _, _, \
+            hold, hold_flat, hold_difference, hold_verdict, _, _ in groups:
+        body.append([mode, corner_name(corner), group, pins, setup, setup_flat, setup_difference,
+                     setup_verdict, hold, hold_flat, hold_difference, hold_verdict])
+    out += ["Slack is in ps, the worst over the group's ports.", ""]
+    out += list_table(["Mode", "Corner", "Group", "Ports", "Setup, view", "Setup, flat", "Difference", "View is",
+                       "Hold, view", "Hold, flat", "Difference", "View is"], body,
+                      [11, 6, 9, 5, 8, 8, 8, 9, 8, 8, 8, 9])
+
+    # port by port, each mode and corner
+    out += ["Each port's own difference is taken where it has a path at both levels. The",
+            "table gives the most pessimistic and the most optimistic port of each mode and",
+            "corner, over setup and hold.", ""]
+    body = []
+    for mode, corner, kind, pins, low, low_at, high, high_at in cases:
+        low_pin, low_check = low_at.rsplit(",", 1)
+        high_pin, high_check = high_at.rsplit(",", 1)
+        body.append([mode, corner_name(corner), kind, pins, low, f"``{low_pin}``, {low_check}",
+                     high, f"``{high_pin}``, {high_check}"])
+    missing = [mode for mode in ("func_400g", "func_4x100g", "scan_shift") if mode not in {row[0] for row in cases}]
+    if missing:
+        raise TableError(f"the top's table compares no port in {', '.join(missing)}")
+    out += list_table(["Mode", "Corner", "Path", "Compared", "Most pessimistic", "At", "Most optimistic", "At"], body,
+                      [11, 6, 6, 8, 9, 24, 9, 24])
+    clock_cases = [row for row in cases if row[2] == "clock"]
+    low = min(clock_cases, key=lambda row: float(row[4]))
+    high = max(clock_cases, key=lambda row: float(row[6]))
+    out += [f"Over every mode and corner the ports timed against a clock agree within {low[4]} ps",
+            f"({mode_corner(low[0], low[1])}) to {high[6]} ps ({mode_corner(high[0], high[1])}). "
+            "The chains of ``scan_in`` bits 4 to 35",
+            "run through the partitions, which the top's views hold as the partition's views,",
+            "so the differences of the partition's scan row above carry into them.",
+            "",
+            "A single view for every mode, with the mode pins free, was compared in the same",
+            "way and is not part of the hand-off (runs/016). Such a view carries the arcs of",
+            "both slice clocks at each lane input and both inputs of each test clock mux, and",
+            "a timing view cannot make an arc depend on a pin.", ""]
+    return out + [""]
+
+
+def main(table_path, top_table_path, document_path):
+    text, found = read_table(table_path)
+    _, top_found = read_table(top_table_path)
     source = re.match(r"inputs: (.*)", text.splitlines()[1]).group(1)
 
     definitions = rows(found, "groups", 3)
@@ -68,14 +144,15 @@ def main(table_path, document_path):
         raise TableError("session total missing")
     level_times = {level: sum(float(words[3]) for words in sessions if words[0] == level) for level in ("views", "flat")}
 
-    out = [".. generated by make view-accuracy-doc from build/viewacc/table.txt, do not edit", "",
+    out = [".. generated by make view-accuracy-doc from build/viewacc/table.txt and table_top.txt, do not edit", "",
            "=================================", "Tofana-OHP timing view accuracy", "=================================", "",
            "The top is placed, routed and signed off with each of the four ``ohp_port``",
            "instances as a timing view: one Liberty model a corner, written from the routed",
            "partition with its view constraints, and an abstract LEF. Flat timing reads the",
            "netlists and parasitics of both levels together. This page compares the slack of",
            "every path through a partition pin on the views with its flat slack, for",
-           f"{source}.", "", ""]
+           f"{source}. The section \"Views of the top\" compares the top's own hand-off",
+           "views with flat timing at the top's ports.", "", ""]
 
     out += ["Comparison", "==========", "",
             "Each level is timed by the router's timer in a session of its own for every mode",
@@ -226,17 +303,23 @@ def main(table_path, document_path):
                           [11, 6, 12, 6, 6, 6, 9, 24])
     out.append("")
 
+    out += top_views(top_found)
+
+    top_sessions = [line.split() for line in section(top_found, "sessions")]
+    top_times = {level: sum(float(words[3]) for words in top_sessions if words[0] == level) for level in ("views", "flat")}
     out += ["Run time", "========", "",
-            f"The {len(sessions) - 1} sessions of ``make view-accuracy`` took {totals[0]:.0f} s together, "
-            f"{level_times['views']:.0f} s on the views",
-            f"and {level_times['flat']:.0f} s flat."]
+            f"The {len(sessions) - 1} sessions of ``make view-accuracy`` on the partition's views took "
+            f"{totals[0]:.0f} s together,",
+            f"{level_times['views']:.0f} s on the views and {level_times['flat']:.0f} s flat. "
+            f"The top's ports took {top_times['views']:.0f} s more on the top's",
+            f"views and {top_times['flat']:.0f} s more in the flat sessions."]
 
     pathlib.Path(document_path).write_text("\n".join(out) + "\n")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: view_accuracy_rst.py TABLE DOCUMENT")
+    if len(sys.argv) != 4:
+        sys.exit("usage: view_accuracy_rst.py TABLE TOP_TABLE DOCUMENT")
     try:
         main(*sys.argv[1:])
     except (OSError, TableError) as error:

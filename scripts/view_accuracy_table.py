@@ -68,6 +68,10 @@ def main():
     parser.add_argument("--inputs", required=True, type=pathlib.Path)
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--levels", nargs=2, default=["views", "flat"], help="session names of the views and of flat timing")
+    parser.add_argument("--extension", default="pins")
+    parser.add_argument("--title", default="timing views against flat timing, partition boundary paths")
+    parser.add_argument("--require-modes", nargs="*", default=[], help="modes that must each have a compared row")
     arguments = parser.parse_args()
 
     groups = read_groups(arguments.groups)
@@ -81,8 +85,8 @@ def main():
     for mode in arguments.modes:
         for corner in arguments.corners:
             sessions = {}
-            for level in ("views", "flat"):
-                session = read_session(arguments.sessions / f"{level}_{mode}_{corner}.pins")
+            for level, name in zip(("views", "flat"), arguments.levels):
+                session = read_session(arguments.sessions / f"{name}_{mode}_{corner}.{arguments.extension}")
                 sessions[level] = session
                 failures += [f"{level} {mode} {corner}: {text}" for text in session["failed"]]
                 times.append((level, mode, corner, session["seconds"]))
@@ -145,7 +149,12 @@ def main():
                     row[check + "_optimistic"] = optimistic
                     row[check + "_single"] = single
 
-    lines = ["timing views against flat timing, partition boundary paths",
+    # every required mode compared
+    for mode in arguments.require_modes:
+        if not any(row["mode"] == mode and any(check in row for check in CHECKS) for row in rows):
+            failures.append(f"mode {mode}: no compared row")
+
+    lines = [arguments.title,
              f"inputs: {arguments.source}",
              "slack in ps, difference = views - flat, pessimistic where the views' slack is not above the flat slack",
              ""]
@@ -222,6 +231,22 @@ def main():
         median = values[len(values) // 2][0]
         lines.append(spread_head.format(mode, group, check, kind, len(values), f"{low[0]:+.1f}", low[1],
                                         f"{high[0]:+.1f}", high[1], f"{median:+.1f}"))
+    lines.append("")
+
+    # pin differences by mode and corner
+    lines.append("pin differences by mode and corner")
+    case_head = "{:<12} {:<6} {:<5} {:>6}  {:>7} {:<36} {:>7} {}"
+    lines.append(case_head.format("mode", "corner", "kind", "pins", "min", "at", "max", "at"))
+    cases = collections.defaultdict(list)
+    for mode, corner, group, check, pin, view_entry, flat_entry, difference in pin_rows:
+        cases[(mode, corner, flat_entry[1])].append((difference, f"{pin},{check}"))
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            for kind in ("clock", "bound"):
+                values = sorted(cases.get((mode, corner, kind), []))
+                if values:
+                    lines.append(case_head.format(mode, corner, kind, len(values), f"{values[0][0]:+.1f}", values[0][1],
+                                                  f"{values[-1][0]:+.1f}", values[-1][1]))
     lines.append("")
 
     # largest pin differences
