@@ -19,13 +19,10 @@ The partition's views leave its mode pin free. Inside the partition the mode pin
 data, and its 400G-only arcs cost the partition's views up to 85.2 ps of pessimism at the lane
 inputs in 4x100G mode (*Tofana-OHP timing view accuracy*). At the top the mode pins choose the
 clocks: ``rx_p{P}_mode_400g`` picks each slice's clock at its mux, and ``scan_mode`` the shift
-clock at the test muxes. The router's model writer writes no condition on an arc, and says so
-where a case-analysis constant decides what a model holds:
-
-.. code-block:: text
-
-   [WARNING STA-3793] tied pins may make gates within a model switch as one, unseen here:
-   u_port0/rx_mode_400g, u_port1/rx_mode_400g, u_port2/rx_mode_400g, u_port3/rx_mode_400g.
+clock at the test muxes. The router's model writer writes no condition on an arc. In the
+sessions of both functional modes it warns that the partitions' tied mode pins may make gates
+inside the model switch together, which the model does not show, and in the 400G and shift
+sessions that the partitions' clock pins which switch as one are separate pins to the model.
 
 A view with every clock defined and ``rx_p*_mode_400g``, ``scan_mode`` and ``scan_en`` free was
 written at SS and FF for comparison (17 MB a corner against 7.4 MB, 3,510 setup arcs against
