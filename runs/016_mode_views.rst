@@ -55,12 +55,15 @@ each mode.
 Views written
 -------------
 
-The view rule (``make top-views``) was not run: its content stamp lists the partition's view
-files by absolute path, which differ in this worktree, so the stamp would have restarted the
+The top's content stamp lists the partition's view files by absolute path, which differ in this
+worktree from the build that was copied, so ``make top-views`` alone would have restarted the
 top's layout. The rule's own command (the flow's ``run`` with ``flow/common/abstract.tcl``) was
-run directly for each mode and corner, at 4 threads, on the copied ``6_final`` results; each
-session took 10 to 18 s. The ``func_400g`` views are the release views byte for byte apart from
-the library name. Each slow session writes the LEF abstract again, the same file each time.
+first run directly for each mode and corner, at 4 threads, on the copied ``6_final`` results;
+each session took 10 to 18 s. The rule itself was then run with the layout held off, ``make -o
+top-final -o $PWD/build/ohp_top/inputs.sha256 NUM_CORES=4 top-views``: it ran the nine sessions
+and wrote the same nine files, and left the top's stamp as it was. The ``func_400g`` views are
+the release views byte for byte apart from the library name. Each slow session writes the LEF
+abstract again, the same file each time.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +191,8 @@ What was not run
 
 - The TT views are written but not compared: flat timing and its reference sessions run at SS
   and FF only.
-- ``make top-views`` and ``make handoff`` were not run. This build holds no sign-off folder
+- ``make top-views`` ran only with the layout held off (above), and ``make handoff`` was not
+  run. This build holds no sign-off folder
   (reports, parasitics, timing tables), which ``make handoff`` needs, so the stand-alone SDCs
   were not timed again either. The bundle check (``scripts/check_handoff.py bundle``) was run
   on a copy of the release bundle, ``build/handoff_try``, with the nine new views in place of
