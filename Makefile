@@ -101,7 +101,8 @@ images: $(IMAGE_DEFS)
 # every level to GDS with the project's own checks, then sign-off itself, one level at a time,
 # and the summed IR drop of both runs, going on past a failure so that every check reports
 .PHONY: own-checks
-own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad
+own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad \
+  keepout-place keepout-place-bad
 
 # SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending
 SIGNOFF_ARGS ?=
