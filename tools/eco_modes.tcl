@@ -16,6 +16,13 @@ foreach mode $::env(ECO_MODES) {
   read_sdc -mode $mode $::env(CONSTRAINTS_DIR)/${level}_$mode.sdc
   set_propagated_clock [all_clocks]
 }
+
+# the level's own repair margins on chosen ports, read before any extraction so that the port
+# budgets count from the registers that the constraints picked
+if {[info exists ::env(ECO_PORT_MARGINS)] && $::env(ECO_PORT_MARGINS) ne ""} {
+  source $::env(ECO_PORT_MARGINS)
+}
+
 foreach scene [get_scenes *] {
   puts "eco scene [get_name $scene]"
 }
