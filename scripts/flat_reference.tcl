@@ -27,7 +27,8 @@ lappend libraries $::env(FLAT_PORT_VIEWS)/ohp_port_$corner.lib
 set netlist $::env(FLAT_TOP_NETLIST)
 set parasitics $::env(FLAT_TOP_SPEF)
 set constraints $::env(FLAT_CONSTRAINTS)/ohp_top_$mode.sdc
-foreach file [concat $libraries [list $netlist $parasitics $constraints]] {
+set lefs [expr {[info exists ::env(FLAT_REFERENCE_LEFS)] ? $::env(FLAT_REFERENCE_LEFS) : {}}]
+foreach file [concat $libraries $lefs [list $netlist $parasitics $constraints]] {
   if {![file readable $file] || [file size $file] == 0} {
     stop "missing or empty input $file"
   }
@@ -36,8 +37,16 @@ if {[catch {
   foreach library $libraries {
     read_liberty $library
   }
+
+  # openroad links only on a technology and the cells' abstracts, and stops by itself on a cell
+  # that it cannot find
+  foreach lef $lefs {
+    read_lef $lef
+  }
   read_verilog $netlist
-  if {![link_design -no_black_boxes ohp_top]} {
+  if {[llength $lefs]} {
+    link_design ohp_top
+  } elseif {![link_design -no_black_boxes ohp_top]} {
     error "the netlist does not link"
   }
   read_spef $parasitics

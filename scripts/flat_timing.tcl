@@ -253,6 +253,22 @@ foreach {delay name} $worst_ends {
   }
   append report $text
 }
+
+# each chain output in shift, whose hold budget rests on the reference register
+if {$mode eq "scan_shift"} {
+  append report "\nchain outputs, worst slack in ps\n"
+  append report [format "  %-14s %8s %8s\n" port hold setup]
+  set outputs [lsort -dictionary -index 0 [lmap port [get_ports scan_out*] {list [get_full_name $port] $port}]]
+  foreach pair $outputs {
+    lassign $pair name port
+    set slacks {}
+    foreach delay {min max} {
+      set paths [find_timing_paths -path_delay $delay -to $port]
+      lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    append report [format "  %-14s %8s %8s\n" $name {*}$slacks]
+  }
+}
 write_file $stem.txt $report
 
 # clock arrival at the register clock pins
