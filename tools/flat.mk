@@ -18,13 +18,14 @@ FLAT_TOP_NETLIST ?= $(FLAT_IN)/top/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_IN)/top/6_final.spef
 FLAT_PORT_VIEWS ?= $(FLAT_IN)/views
 
-# $(call flat_reference_session,MODE,CORNER,OUT,other inputs): the top's constraints written out
-# as the top with the partitions' views reads them, OUT/MODE_CORNER.sdc
+# $(call flat_reference_session,MODE,CORNER,OUT,other inputs[,timer]): the top's constraints written
+# out as the top with the partitions' views reads them, OUT/MODE_CORNER.sdc, in the router unless
+# another timer is named
 define flat_reference_session
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REFERENCE_SDC=$(3)/$(1)_$(2).sdc FLAT_PORT_VIEWS=$(FLAT_PORT_VIEWS) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CONSTRAINTS=$(CURDIR)/constraints \
 	FLOW_HOME=$(FLOW_HOME) $(4) \
-	  $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit $(CURDIR)/scripts/flat_reference.tcl > $(3)/$(1)_$(2).log 2>&1
+	  $(or $(5),$(LAYPNR)) -threads $(FLAT_THREADS) -no_splash -exit $(CURDIR)/scripts/flat_reference.tcl > $(3)/$(1)_$(2).log 2>&1
 endef
 
 # $(call flat_session,MODE,CORNER,OUT,other inputs): one session, writing OUT/MODE_CORNER.*
@@ -101,3 +102,57 @@ flat-bad-input: flat-inputs
 	      { echo "$(case): failed, but not on its input"; status=1; }; \
 	  fi;) \
 	exit $$status
+
+# the same sessions on the constraints as openroad writes them out
+# openroad's timer picks reference registers a few picoseconds away from the router's (runs/011:
+# 6.4 ps later at FF in shift), and the port budgets count from that pick, so both are read. It
+# links only on a technology and the cells' abstracts, the partition's among them.
+FLAT_OPENROAD ?= openroad
+FLAT_OPENROAD_DIR := $(FLAT_DIR)/openroad
+FLAT_OPENROAD_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KIT_LEFS) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLAT_OPENROAD_DIR)/in/ohp_port.lef
+
+.PHONY: flat-timing-openroad flat-openroad-bad-input
+flat-timing-openroad: flat-inputs
+	rm -rf $(FLAT_OPENROAD_DIR)
+	mkdir -p $(FLAT_OPENROAD_DIR)/in $(FLAT_OPENROAD_DIR)/reference
+	cp $(PORT_VIEWS)/ohp_port.lef $(FLAT_OPENROAD_DIR)/in/
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    $(call flat_reference_session,$${mode},$${corner},$(FLAT_OPENROAD_DIR)/reference,\
+	      FLAT_REFERENCE_LEFS="$(FLAT_OPENROAD_LEFS)",$(FLAT_OPENROAD)) || status=1; \
+	    tail -n 1 $(FLAT_OPENROAD_DIR)/reference/$${mode}_$$corner.log; \
+	    $(call flat_session,$${mode},$${corner},$(FLAT_OPENROAD_DIR),\
+	      FLAT_REFERENCE_SDC=$(FLAT_OPENROAD_DIR)/reference/$${mode}_$$corner.sdc) || status=1; \
+	    tail -n 1 $(FLAT_OPENROAD_DIR)/$${mode}_$$corner.log; \
+	    [ -s $(FLAT_OPENROAD_DIR)/$${mode}_$$corner.rows ] || \
+	      printf $(FLAT_ROW) $$mode $$corner session - - - FAIL "ended without results, see $${mode}_$$corner.log" \
+	        > $(FLAT_OPENROAD_DIR)/$${mode}_$$corner.rows; \
+	  done; \
+	done; \
+	{ printf $(FLAT_ROW) mode corner item clock figure limit result detail; \
+	  for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do cat $(FLAT_OPENROAD_DIR)/$${mode}_$$corner.rows; done; done; \
+	  echo; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do tail -n 1 $(FLAT_OPENROAD_DIR)/$${mode}_$$corner.log; done; done; \
+	  echo; echo "inputs:"; cat $(FLAT_IN)/inputs.sha256; cd $(FLAT_OPENROAD_DIR) && sha256sum in/*; } > $(FLAT_OPENROAD_DIR)/summary.txt; \
+	exit $$status
+
+# openroad's reference session without the partition's abstract, which must write no constraints,
+# and the flat session on its missing output, which must fail on that input
+FLAT_OPENROAD_BAD := $(FLAT_OPENROAD_DIR)/bad
+flat-openroad-bad-input: flat-inputs
+	rm -rf $(FLAT_OPENROAD_BAD)
+	mkdir -p $(FLAT_OPENROAD_BAD)/reference
+	if $(call flat_reference_session,scan_shift,fast,$(FLAT_OPENROAD_BAD)/reference,\
+	  FLAT_REFERENCE_LEFS="$(filter-out %/ohp_port.lef,$(FLAT_OPENROAD_LEFS))",$(FLAT_OPENROAD)); then \
+	  echo "no_abstract: the reference session passed, but must fail"; exit 1; \
+	fi; \
+	tail -n 1 $(FLAT_OPENROAD_BAD)/reference/scan_shift_fast.log; \
+	if [ -e $(FLAT_OPENROAD_BAD)/reference/scan_shift_fast.sdc ]; then \
+	  echo "no_abstract: the reference session wrote constraints, but must write none"; exit 1; \
+	fi; \
+	if $(call flat_session,scan_shift,fast,$(FLAT_OPENROAD_BAD),FLAT_REFERENCE_SDC=$(FLAT_OPENROAD_BAD)/reference/scan_shift_fast.sdc); then \
+	  echo "no_abstract: the flat session passed, but must fail"; exit 1; \
+	fi; \
+	row=$$(grep -h '^scan_shift  *fast  *inputs .* FAIL .*scan_shift_fast.sdc' $(FLAT_OPENROAD_BAD)/scan_shift_fast.log) && \
+	  echo "no_abstract: $$row" || { echo "no_abstract: the flat session failed, but not on the missing constraints"; exit 1; }
