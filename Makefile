@@ -120,11 +120,11 @@ signoff: port-views top-views top-final
 own-simulations: top-final
 	$(MAKE) scan-shift scan-shift-bad scan-shift-x scan-shift-x-bad reset-x lane-latency lane-latency-fault
 
-# flat timing across the hierarchy on the routed pair, its bad inputs, and the summed IR check's
-# own cases
+# flat timing across the hierarchy on the routed pair with the router's and openroad's reference
+# registers, their bad inputs, and the summed IR check's own cases
 .PHONY: own-timing
 own-timing: top-final
-	$(MAKE) flat-timing flat-bad-input ir-sum-cases
+	$(MAKE) flat-timing flat-bad-input flat-timing-openroad flat-openroad-bad-input ir-sum-cases
 
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
