@@ -954,5 +954,7 @@ following limits.
      - A chip-level check that takes the mean over all of the block's
        registers reads the scan inputs' hold that much tighter (runs/011).
        The register is picked among many within a few picoseconds of the
-       mean; with a pick 6.4 ps later at FF, flat timing reads ``scan_out[15]``
-       1.6 ps short of hold in shift.
+       mean, and openroad's timer picks one 6.4 ps later at FF in shift. The
+       layout's repair holds the chain outputs 17 ps beyond its margin in
+       shift, and flat timing reads them at +16.8 ps or more with that pick
+       (runs/014). Other ports' budgets were not widened.
