@@ -110,6 +110,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+# partial blockages over the macro pin fields of the east region, in percent of the area
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/pin_fields.tcl
+export PIN_STRIP_DENSITY = 30
+export PIN_GAP_DENSITY = 40
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pin_fields_release.tcl
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 

@@ -1,0 +1,45 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro outlines in um
+set column_east 0
+set sram_columns {}
+set sram_rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    ohp_port {
+      set column_east [expr {max($column_east, [$box xMax])}]
+    }
+    fakeram_256x64 {
+      dict set sram_columns [$box xMin] [$box xMax]
+      dict set sram_rows [$box yMin] [$box yMax]
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+
+# The strip between the partition column and the first SRAM column holds the partitions' east
+# pins and the first column's pins, all on M4, and every wire between them changes layer there.
+# Global placement packed it to 69% beside P2 (runs/010), where global routing overflowed on
+# every layer, so its cells are held to a third of the area.
+set west_edges [lsort -integer [dict keys $sram_columns]]
+set strip [list [expr {$column_east / double($dbu)}] $core_lly \
+  [expr {[lindex $west_edges 0] / double($dbu)}] $core_ury]
+create_blockage -region $strip -max_density $::env(PIN_STRIP_DENSITY)
+
+# gaps between SRAM columns beside each SRAM row, where the next column's pins face west
+foreach west [lrange $west_edges 1 end] {
+  set east_of_previous 0
+  dict for {column_west column_east_edge} $sram_columns {
+    if {$column_east_edge < $west} {
+      set east_of_previous [expr {max($east_of_previous, $column_east_edge)}]
+    }
+  }
+  dict for {row_lly row_ury} $sram_rows {
+    create_blockage -region [list [expr {$east_of_previous / double($dbu)}] [expr {$row_lly / double($dbu)}] \
+      [expr {$west / double($dbu)}] [expr {$row_ury / double($dbu)}]] -max_density $::env(PIN_GAP_DENSITY)
+  }
+}
