@@ -83,6 +83,7 @@ export PLACE_PINS_ARGS = -corner_avoidance 2 -min_distance 2 -min_distance_in_tr
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # placement, with the chains stitched after global placement
 # The output registers stand beside their pins, so the placement hook buffers only the ports that
