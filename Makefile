@@ -98,6 +98,24 @@ images: $(IMAGE_DEFS)
 	    openroad -no_init -exit flow/common/image.tcl > $${image%.png}.log 2>&1 || exit 1; \
 	done
 
+# overflow maps of the top's global route, as first routed and as handed to the detailed router
+# after repair, drawn from the router's congestion reports over the macros of the routed DEF;
+# CONGESTION_BEFORE names the top's folder of an earlier build, whose maps go first
+CONGESTION_MAP ?= build/ohp_top/congestion.png
+CONGESTION_TITLE ?= this build
+CONGESTION_BEFORE ?=
+CONGESTION_BEFORE_TITLE ?= before
+CONGESTION_ARGS ?=
+CONGESTION_PANELS = --panel "$(2), first global route" $(1)/reports/asap7/ohp_top/base/congestion.rpt $(3) \
+    $(1)/logs/asap7/ohp_top/base/5_1_grt.log \
+  --panel "$(2), after repair" $(1)/reports/asap7/ohp_top/base/congestion_post_recover_power.rpt $(3)
+.PHONY: top-congestion-map
+top-congestion-map: $(TOP_RESULTS)/5_1_grt.def
+	python3 scripts/congestion_map.py --out $(CONGESTION_MAP) $(CONGESTION_ARGS) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(PORT_VIEWS)/ohp_port.lef \
+	  $(if $(CONGESTION_BEFORE),$(call CONGESTION_PANELS,$(CONGESTION_BEFORE),$(CONGESTION_BEFORE_TITLE),$(CONGESTION_BEFORE)/results/asap7/ohp_top/base/5_1_grt.def)) \
+	  $(call CONGESTION_PANELS,$(TOP_WORK),$(CONGESTION_TITLE),$<)
+
 # every level to GDS with the project's own checks, then sign-off itself, one level at a time,
 # and the summed IR drop of both runs, going on past a failure so that every check reports
 .PHONY: own-checks
