@@ -84,6 +84,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+# The rip-up still gained at its 30th round, the flow's default, so it runs the router's own 50.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # placement, with the chains stitched after global placement
 # The output registers stand beside their pins, so the placement hook buffers only the ports that
