@@ -23,8 +23,8 @@ set core_ury [expr {[$core yMax] / double($dbu)}]
 
 # The strip between the partition column and the first SRAM column holds the partitions' east
 # pins and the first column's pins, all on M4, and every wire between them changes layer there.
-# Global placement packed it to 69% beside P2 (runs/010), where global routing overflowed on
-# every layer, so its cells are held to a third of the area.
+# Beside P2 the release 1.0 top held cells on 58% of it after placement and 69% after the repairs
+# at global routing, which overflowed there on every layer, so its cells are held to 30% (runs/013).
 set west_edges [lsort -integer [dict keys $sram_columns]]
 set strip [list [expr {$column_east / double($dbu)}] $core_lly \
   [expr {[lindex $west_edges 0] / double($dbu)}] $core_ury]
