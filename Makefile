@@ -14,7 +14,7 @@ all: top-final
 -include tools/tools.mk
 include tools/pnr.mk
 include flow/ohp_top/top.mk flow/handoff.mk
-include tools/scan_shift.mk tools/reset_x.mk tools/flat.mk tools/clock_mux.mk tools/latency.mk
+include tools/scan_shift.mk tools/reset_x.mk tools/flat.mk tools/clock_mux.mk tools/slice_clock_phase.mk tools/latency.mk
 include scripts/ir_sum.mk scripts/view_accuracy.mk
 include tools/keepout.mk
 
