@@ -1,0 +1,228 @@
+# slice clock duty cycle
+# Every clock buffer falls more slowly than it rises at SS, so each buffer level widens the slice
+# clock's high phase by 2 to 5 ps, and the test mux and the OR before the trees add about 11 ps.
+# Each path of a slice tree therefore gets a pair of small inverters at the inputs of two of its
+# buffers, and the buffers between the two carry the other polarity and narrow the high phase by
+# as much as they would have widened it. Every path gets exactly one pair, so that its insertion
+# delay grows by the same two inverters and the tree's balance stays. Where on each path the pair
+# goes is chosen from the buffers' own widening in the slow corner's timing, so that the widening
+# at every sink of the tree, the mux's share included, comes out closest to zero.
+set half_period 319.965
+
+# roots: the partition's slice clock pins, or the top's mux outputs
+# The partition cannot see the mux before its pins, so it takes the mux's widening at SS as
+# given. The top reads it from its own timing at each OR.
+set mux_widening 11.0
+set roots {}
+foreach port [get_ports -quiet rx_l*_clk] {
+  lappend roots [list [get_full_name $port] [get_nets -of_objects $port] $mux_widening]
+}
+foreach output [get_pins -quiet u_port*_clock_mux*.u_or/Y] {
+  set high [expr {[get_property $output arrival_max_fall] - [get_property $output arrival_max_rise]}]
+  lappend roots [list [get_full_name $output] [get_nets -of_objects $output] [expr {$high - $half_period}]]
+}
+if {![llength $roots]} {
+  error "slice clock phase: no slice clock pin or mux output in [[ord::get_db_block] getName]"
+}
+
+# a pair inverter for a pin, the inverter from INVx2 up whose input is closest to the pin's own load,
+# so that the net before it sees the same load
+proc slice_clock_inverter {pin} {
+  set load [get_property [get_property [get_pins $pin] liberty_port] capacitance]
+  set best ""
+  set best_distance 1e9
+  foreach size {2 3 4 5 6 8} {
+    set input [lindex [get_lib_pins -of_objects [lindex [get_lib_cells INVx${size}_ASAP7_75t_R] 0] -filter "direction == input"] 0]
+    set distance [expr {abs([get_property $input capacitance] - $load)}]
+    if {$distance < $best_distance} {
+      set best INVx${size}_ASAP7_75t_R
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# one inverter at a pin's input, placed at the pin
+proc slice_clock_insert {pin} {
+  set block [ord::get_db_block]
+  set term [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$term getNet]
+  set index [incr ::slice_clock_count]
+  set master [[ord::get_db] findMaster [slice_clock_inverter $pin]]
+  set inverter [odb::dbInst_create $block $master slice_clock_inverter_$index]
+  set output [odb::dbNet_create $block slice_clock_net_$index]
+  $output setSigType CLOCK
+  lassign [$term getAvgXY] found x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  $term disconnect
+  $term connect $output
+  [$inverter findITerm A] connect $net
+  [$inverter findITerm Y] connect $output
+  return slice_clock_inverter_$index/A
+}
+
+# the tree behind one root, as buffers and inverters with their parent, children and sinks
+# Each buffer's own widening is the growth of its output's high phase over its input's, in the
+# slow corner's late edges. An inverter that the tree builder put in is counted as adding
+# nothing, and its parity counts the tree's own inverters up to its output.
+proc slice_clock_tree {root net} {
+  set tree [dict create $root [dict create children {} sinks {} parity 0]]
+  set queue [list [list $root $net]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] parent net
+    set queue [lrange $queue 1 end]
+    set children {}
+    set sinks {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_lib_cells -of_objects $cell]
+      set inverter [get_property $master is_inverter]
+      if {!$inverter && ![get_property $master is_buffer]} {
+        lappend sinks [get_full_name $load]
+        continue
+      }
+      set name [get_full_name $cell]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set widening [expr {$inverter ? 0.0 : [get_property $output arrival_max_fall] -
+        [get_property $output arrival_max_rise] - [get_property $load arrival_max_fall] +
+        [get_property $load arrival_max_rise]}]
+      dict set tree $name [dict create parent $parent children {} sinks {} input [get_full_name $load] \
+        widening $widening parity [expr {[dict get $tree $parent parity] ^ $inverter}]]
+      lappend children $name
+      lappend queue [list $name [get_nets -of_objects $output]]
+    }
+    dict set tree $parent children $children
+    dict set tree $parent sinks $sinks
+  }
+  return $tree
+}
+
+# best place of the pair below a cell
+# A cell's state counts the pair's inverters before it, 0, 1 or 2. A buffer adds its widening to
+# the sinks' high phase where its state and the tree's own inverters before it are even together,
+# and takes it off where they are odd. A cell that drives sinks is in state 2. The result is the largest widening left at a sink and the sum over the sinks, both
+# to half a picosecond, then the number of inverters, then the states chosen.
+proc slice_clock_better {score other} {
+  foreach value $score reference $other {
+    if {$value != $reference} {
+      return [expr {$value < $reference}]
+    }
+  }
+  return 0
+}
+proc slice_clock_best {tree name parent_state sum} {
+  set best {}
+  set sinks [dict get $tree $name sinks]
+  set widening [dict get $tree $name widening]
+  for {set state $parent_state} {$state <= 2} {incr state} {
+    if {$state != 2 && [llength $sinks]} {
+      continue
+    }
+    set odd [expr {($state + [dict get $tree $name parity]) % 2}]
+    set here [expr {$sum + ($odd ? -$widening : $widening)}]
+    set worst [expr {[llength $sinks] ? abs($here) : 0.0}]
+    set spread [expr {[llength $sinks] * abs($here)}]
+    set inserted [expr {$state - $parent_state}]
+    set choice [list $name $state]
+    foreach child [dict get $tree $name children] {
+      lassign [slice_clock_best $tree $child $state $here] child_worst child_spread child_inserted child_choice
+      set worst [expr {max($worst, $child_worst)}]
+      set spread [expr {$spread + $child_spread}]
+      incr inserted $child_inserted
+      lappend choice {*}$child_choice
+    }
+    set score [list [expr {round($worst * 2) / 2.0}] [expr {round($spread * 2) / 2.0}] $inserted]
+    if {![llength $best] || [slice_clock_better $score [lrange $best 0 2]]} {
+      set best [list {*}$score $choice]
+    }
+  }
+  return $best
+}
+
+# every sink's inversions, counted again on the changed tree
+proc slice_clock_check {root net} {
+  set count 0
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        lappend queue [list [get_nets -of_objects $output] [expr {$parity ^ [get_property $master is_inverter]}]]
+      } elseif {$parity} {
+        error "slice clock phase: [get_full_name $load] sees $root inverted"
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# sinks' high phase and rising edge in the slow corner, lowest and highest
+proc slice_clock_sinks {pins} {
+  set highs {}
+  set rises {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    lappend highs [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
+    lappend rises [get_property $pin arrival_max_rise]
+  }
+  list [tcl::mathfunc::min {*}$highs] [tcl::mathfunc::max {*}$highs] [tcl::mathfunc::min {*}$rises] \
+    [tcl::mathfunc::max {*}$rises]
+}
+
+# pairs, root by root
+# A sink on the root's own net, such as a partition pin right behind the OR, gets both inverters
+# at its input, which keeps its delay in step with the rest of the tree.
+set ::slice_clock_count 0
+foreach root $roots {
+  lassign $root name net upstream
+  set tree [slice_clock_tree $name $net]
+  set sinks {}
+  dict for {cell entry} $tree {
+    lappend sinks {*}[dict get $entry sinks]
+  }
+  if {![llength $sinks]} {
+    error "slice clock phase: $name reaches no sink"
+  }
+  set before [slice_clock_sinks $sinks]
+  set start $::slice_clock_count
+
+  set expected [expr {[llength [dict get $tree $name sinks]] ? abs($upstream) : 0.0}]
+  set states [dict create $name 0]
+  foreach child [dict get $tree $name children] {
+    lassign [slice_clock_best $tree $child 0 $upstream] worst spread inserted choice
+    set expected [expr {max($expected, $worst)}]
+    foreach {cell state} $choice {
+      dict set states $cell $state
+    }
+  }
+  dict for {cell state} $states {
+    if {$cell eq $name} {
+      continue
+    }
+    set pin [dict get $tree $cell input]
+    for {set count [expr {$state - [dict get $states [dict get $tree $cell parent]]}]} {$count > 0} {incr count -1} {
+      set pin [slice_clock_insert $pin]
+    }
+  }
+  foreach pin [dict get $tree $name sinks] {
+    slice_clock_insert [slice_clock_insert $pin]
+  }
+
+  set count [slice_clock_check $name $net]
+  set after [slice_clock_sinks $sinks]
+  puts [format "slice clock phase: %s, %d sinks, %d inverters, mux %+.1f ps, widening at most %.1f ps expected,\
+    high %.1f to %.1f ps (was %.1f to %.1f), rising edge %.1f to %.1f ps (was %.1f to %.1f)" $name $count \
+    [expr {$::slice_clock_count - $start}] $upstream $expected [lindex $after 0] [lindex $after 1] \
+    [lindex $before 0] [lindex $before 1] [lindex $after 2] [lindex $after 3] [lindex $before 2] [lindex $before 3]]
+}
+puts "slice clock phase: $::slice_clock_count inverters on [llength $roots] trees"
+detailed_placement
+estimate_parasitics -placement
+
