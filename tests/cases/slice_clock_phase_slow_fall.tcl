@@ -14,7 +14,7 @@ foreach load [get_pins -of_objects $net -filter "direction == input"] {
   set input_rise [get_property $load arrival_max_rise]
   set input_fall [get_property $load arrival_max_fall]
   set delay [expr {[get_property $master is_inverter] ? max($rise - $input_fall, $fall - $input_rise) : max($rise - $input_rise, $fall - $input_fall)}]
-  set_annotated_delay -cell -from $load -to $output -fall [expr {$delay + 40.0}]
+  set_assigned_delay -cell -fall -from $load -to $output [expr {$delay + 40.0}]
   set changed [get_full_name $cell]
   puts "slice_clock_phase_slow_fall: $changed ([get_property $cell ref_name]) falls in [format %.1f [expr {$delay + 40.0}]] ps"
   break
