@@ -62,6 +62,44 @@ proc slice_clock_insert {pin} {
   return slice_clock_inverter_$index/A
 }
 
+# one inverter between a leaf driver and its sinks, of the driver's own drive and at the sinks'
+# centre, so that the sinks' wire keeps the drive that the tree builder gave it
+proc slice_clock_insert_after {cell sinks} {
+  set block [ord::get_db_block]
+  set instance [$block findInst $cell]
+  set master [[$instance getMaster] getName]
+  regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+  if {![regexp {^BUFx(\d+)} $master -> drive]} {
+    error "slice clock phase: no drive in the name $master"
+  }
+  set best 2
+  foreach size {2 3 4 5 6 8 11 13} {
+    if {abs(log(double($size) / $drive)) < abs(log(double($best) / $drive)) - 1e-6} {
+      set best $size
+    }
+  }
+  set driven [[$instance findITerm Y] getNet]
+  set index [incr ::slice_clock_count]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx${best}_ASAP7_75t_$flavour] \
+    slice_clock_inverter_$index]
+  set output [odb::dbNet_create $block slice_clock_net_$index]
+  $output setSigType CLOCK
+  set x 0
+  set y 0
+  foreach pin $sinks {
+    set term [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$term getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    $term disconnect
+    $term connect $output
+  }
+  $inverter setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $driven
+  [$inverter findITerm Y] connect $output
+}
+
 # the tree behind one root, as buffers and inverters with their parent, children and sinks
 # Each buffer's own widening is the growth of its output's high phase over its input's, in the
 # slow corner's late edges. An inverter that the tree builder put in is counted as adding
@@ -101,8 +139,10 @@ proc slice_clock_tree {root net} {
 # best place of the pair below a cell
 # A cell's state counts the pair's inverters before it, 0, 1 or 2. A buffer adds its widening to
 # the sinks' high phase where its state and the tree's own inverters before it are even together,
-# and takes it off where they are odd. A cell that drives sinks is in state 2. The result is the largest widening left at a sink and the sum over the sinks, both
-# to half a picosecond, then the number of inverters, then the states chosen.
+# and takes it off where they are odd. A cell that drives sinks is in state 2, or in state 1 with
+# the second inverter at its output before the sinks (state 3 here), which lets the leaf drivers
+# carry the other polarity too. The result is the largest widening left at a sink and the sum
+# over the sinks, both to half a picosecond, then the number of inverters, then the states.
 proc slice_clock_better {score other} {
   foreach value $score reference $other {
     if {$value != $reference} {
@@ -115,18 +155,19 @@ proc slice_clock_best {tree name parent_state sum} {
   set best {}
   set sinks [dict get $tree $name sinks]
   set widening [dict get $tree $name widening]
-  for {set state $parent_state} {$state <= 2} {incr state} {
-    if {$state != 2 && [llength $sinks]} {
+  for {set state $parent_state} {$state <= 3} {incr state} {
+    if {($state < 2 && [llength $sinks]) || ($state == 3 && ($parent_state > 1 || ![llength $sinks]))} {
       continue
     }
-    set odd [expr {($state + [dict get $tree $name parity]) % 2}]
+    set inner [expr {$state == 3 ? 1 : $state}]
+    set odd [expr {($inner + [dict get $tree $name parity]) % 2}]
     set here [expr {$sum + ($odd ? -$widening : $widening)}]
     set worst [expr {[llength $sinks] ? abs($here) : 0.0}]
     set spread [expr {[llength $sinks] * abs($here)}]
-    set inserted [expr {$state - $parent_state}]
+    set inserted [expr {$state == 3 ? 2 - $parent_state : $state - $parent_state}]
     set choice [list $name $state]
     foreach child [dict get $tree $name children] {
-      lassign [slice_clock_best $tree $child $state $here] child_worst child_spread child_inserted child_choice
+      lassign [slice_clock_best $tree $child $inner $here] child_worst child_spread child_inserted child_choice
       set worst [expr {max($worst, $child_worst)}]
       set spread [expr {$spread + $child_spread}]
       incr inserted $child_inserted
@@ -206,9 +247,16 @@ foreach root $roots {
     if {$cell eq $name} {
       continue
     }
+    set parent_state [dict get $states [dict get $tree $cell parent]]
+    if {$parent_state == 3} {
+      set parent_state 1
+    }
     set pin [dict get $tree $cell input]
-    for {set count [expr {$state - [dict get $states [dict get $tree $cell parent]]}]} {$count > 0} {incr count -1} {
+    for {set count [expr {min($state, 2) - $parent_state - ($state == 3)}]} {$count > 0} {incr count -1} {
       set pin [slice_clock_insert $pin]
+    }
+    if {$state == 3} {
+      slice_clock_insert_after $cell [dict get $tree $cell sinks]
     }
   }
   foreach pin [dict get $tree $name sinks] {
