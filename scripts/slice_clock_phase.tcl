@@ -305,8 +305,8 @@ set levels {top "top's lane registers" partition "partitions' slice registers"}
 set rows {}
 set tables {}
 set overall [dict create]
-set failures 0
-set counts [dict create top 0 partition 0]
+set judged [dict create top {} partition {}]
+set failed [dict create]
 foreach {side other} {a b b a} {
   set_case_analysis 0 [get_pins u_port*_clock_mux*.u_gate_$other.u_cell/GCLK]
   foreach port {0 1 2 3} {
@@ -327,11 +327,11 @@ foreach {side other} {a b b a} {
         set level [expr {[regexp {^u_port\d/} [get_full_name $pin]] ? "partition" : "top"}]
         set figures [phases $pin]
         set phase [tcl::mathfunc::min {*}$figures]
-        dict incr counts $level
+        dict set judged $level [get_full_name $pin] 1
         dict incr number $level
         if {$phase < $limit} {
           dict incr below $level
-          incr failures
+          dict set failed [get_full_name $pin] 1
         }
         if {![dict exists $narrowest $level] || $phase < [lindex [dict get $narrowest $level] 1]} {
           dict set narrowest $level [list $pin $phase {*}$figures]
@@ -363,8 +363,8 @@ foreach file [concat $netlists [list $top_parasitics $port_parasitics]] {
 }
 foreach {level meaning} $levels {
   lassign [dict get $overall $level] mux side pin phase
-  puts $channel [format "narrowest phase at the %s %.1f ps, %s gate %s, %s, %d pins" $meaning $phase $mux $side $pin \
-    [dict get $counts $level]]
+  puts $channel [format "narrowest phase at the %s %.1f ps, %s gate %s, %s, of %d pins" $meaning $phase $mux $side \
+    $pin [dict size [dict get $judged $level]]]
 }
 puts $channel ""
 puts $channel [format "%-5s %-4s %-9s %5s %5s %7s %7s %7s %7s  %s" mux gate level pins below phase high low early "narrowest pin"]
@@ -374,9 +374,10 @@ close $channel
 file rename -force $out.new $out
 
 set summary [lmap {level meaning} $levels {format "%s %.1f ps" $level [lindex [dict get $overall $level] 3]}]
-if {$failures} {
-  puts "slice_clock_phase: FAIL $corner, $failures register clock pins below $limit ps, narrowest [join $summary {, }]"
+if {[dict size $failed]} {
+  puts "slice_clock_phase: FAIL $corner, [dict size $failed] register clock pins below $limit ps, narrowest\
+    [join $summary {, }]"
   exit 1
 }
-puts "slice_clock_phase: PASS $corner, [dict get $counts top] top and [dict get $counts partition] partition\
-  pins, narrowest [join $summary {, }]"
+puts "slice_clock_phase: PASS $corner, [dict size [dict get $judged top]] top and\
+  [dict size [dict get $judged partition]] partition register clock pins, narrowest [join $summary {, }]"
