@@ -10,12 +10,14 @@
 set half_period 319.965
 
 # roots: the partition's slice clock pins, or the top's mux outputs
-# The partition cannot see the mux before its pins, so it takes the mux's widening at SS as
-# given. The top reads it from its own timing at each OR.
-set mux_widening 11.0
+# The partition cannot see the top. The slice clock reaches its pins with the high phase widened
+# by 1 to 16 ps at SS, by the mux and by the part of the top's tree that the top could not turn,
+# so the partition's trees aim to take off the middle of that. The top reads the widening from
+# its own timing at each OR.
+set pin_widening 11.0
 set roots {}
 foreach port [get_ports -quiet rx_l*_clk] {
-  lappend roots [list [get_full_name $port] [get_nets -of_objects $port] $mux_widening]
+  lappend roots [list [get_full_name $port] [get_nets -of_objects $port] $pin_widening]
 }
 foreach output [get_pins -quiet u_port*_clock_mux*.u_or/Y] {
   set high [expr {[get_property $output arrival_max_fall] - [get_property $output arrival_max_rise]}]
@@ -49,7 +51,7 @@ proc slice_clock_insert {pin} {
   set net [$term getNet]
   set index [incr ::slice_clock_count]
   set master [[ord::get_db] findMaster [slice_clock_inverter $pin]]
-  set inverter [odb::dbInst_create $block $master slice_clock_inverter_$index]
+  set inverter [odb::dbInst_create $block $master slice_clock_cell_$index]
   set output [odb::dbNet_create $block slice_clock_net_$index]
   $output setSigType CLOCK
   lassign [$term getAvgXY] found x y
@@ -59,7 +61,7 @@ proc slice_clock_insert {pin} {
   $term connect $output
   [$inverter findITerm A] connect $net
   [$inverter findITerm Y] connect $output
-  return slice_clock_inverter_$index/A
+  return slice_clock_cell_$index/A
 }
 
 # one inverter between a leaf driver and its sinks, of the driver's own drive and at the sinks'
@@ -81,7 +83,7 @@ proc slice_clock_insert_after {cell sinks} {
   set driven [[$instance findITerm Y] getNet]
   set index [incr ::slice_clock_count]
   set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx${best}_ASAP7_75t_$flavour] \
-    slice_clock_inverter_$index]
+    slice_clock_cell_$index]
   set output [odb::dbNet_create $block slice_clock_net_$index]
   $output setSigType CLOCK
   set x 0
@@ -217,23 +219,8 @@ proc slice_clock_sinks {pins} {
     [tcl::mathfunc::max {*}$rises]
 }
 
-# pairs, root by root
-# A sink on the root's own net, such as a partition pin right behind the OR, gets both inverters
-# at its input, which keeps its delay in step with the rest of the tree.
-set ::slice_clock_count 0
-foreach root $roots {
-  lassign $root name net upstream
-  set tree [slice_clock_tree $name $net]
-  set sinks {}
-  dict for {cell entry} $tree {
-    lappend sinks {*}[dict get $entry sinks]
-  }
-  if {![llength $sinks]} {
-    error "slice clock phase: $name reaches no sink"
-  }
-  set before [slice_clock_sinks $sinks]
-  set start $::slice_clock_count
-
+# the states of one root's tree for a given widening before it, and the worst widening expected
+proc slice_clock_plan {tree name upstream} {
   set expected [expr {[llength [dict get $tree $name sinks]] ? abs($upstream) : 0.0}]
   set states [dict create $name 0]
   foreach child [dict get $tree $name children] {
@@ -243,6 +230,13 @@ foreach root $roots {
       dict set states $cell $state
     }
   }
+  list $states $expected
+}
+
+# the inverters of one plan, numbered from the count before them
+# A sink on the root's own net, such as a partition pin right behind the OR, gets both inverters
+# at its input, which keeps its delay in step with the rest of the tree.
+proc slice_clock_apply {tree name states} {
   dict for {cell state} $states {
     if {$cell eq $name} {
       continue
@@ -262,15 +256,90 @@ foreach root $roots {
   foreach pin [dict get $tree $name sinks] {
     slice_clock_insert [slice_clock_insert $pin]
   }
+}
+
+# the inverters numbered above a count taken out again, their loads back on their input nets
+proc slice_clock_undo {start} {
+  set block [ord::get_db_block]
+  for {set index $::slice_clock_count} {$index > $start} {incr index -1} {
+    set inverter [$block findInst slice_clock_cell_$index]
+    set input [[$inverter findITerm A] getNet]
+    set output [[$inverter findITerm Y] getNet]
+    odb::dbInst_destroy $inverter
+    foreach term [$output getITerms] {
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+  set ::slice_clock_count $start
+}
+
+# the sinks' widening as timed, counted from the widening before the root
+proc slice_clock_timed {name sinks upstream} {
+  set root [get_ports -quiet $name]
+  if {![llength $root]} {
+    set root [get_pins $name]
+  }
+  set base [expr {[get_property $root arrival_max_fall] - [get_property $root arrival_max_rise] - $upstream}]
+  set found [dict create]
+  foreach pin $sinks {
+    set pin_object [get_pins $pin]
+    dict set found $pin [expr {[get_property $pin_object arrival_max_fall] - [get_property $pin_object arrival_max_rise] - $base}]
+  }
+  return $found
+}
+
+# pairs, root by root
+# The model counts every inverter as adding nothing, which the leaf drivers' output inverters,
+# each driving a whole cluster, do not, and their share differs from plan to plan. The plans
+# made for a few offsets of the widening before the tree are therefore each put in and timed,
+# and the one that leaves the smallest widening at its worst sink is kept.
+set ::slice_clock_count 0
+foreach root $roots {
+  lassign $root name net upstream
+  set tree [slice_clock_tree $name $net]
+  set sinks {}
+  dict for {cell entry} $tree {
+    lappend sinks {*}[dict get $entry sinks]
+  }
+  if {![llength $sinks]} {
+    error "slice clock phase: $name reaches no sink"
+  }
+  set before [slice_clock_sinks $sinks]
+  set start $::slice_clock_count
+
+  set tried {}
+  set kept {}
+  foreach offset {0 -3 -6 -9 -12 3 6} {
+    lassign [slice_clock_plan $tree $name [expr {$upstream + $offset}]] states expected
+    if {$states in $tried} {
+      continue
+    }
+    lappend tried $states
+    slice_clock_apply $tree $name $states
+    estimate_parasitics -placement
+    set worst 0.0
+    dict for {pin value} [slice_clock_timed $name $sinks $upstream] {
+      set worst [expr {max($worst, abs($value))}]
+    }
+    puts [format "slice clock phase: %s offset %+d ps, %d inverters, widening at most %.1f ps expected and %.1f ps timed" \
+      $name $offset [expr {$::slice_clock_count - $start}] $expected $worst]
+    if {![llength $kept] || $worst < [lindex $kept 1]} {
+      set kept [list $states $worst]
+    }
+    slice_clock_undo $start
+  }
+  slice_clock_apply $tree $name [lindex $kept 0]
 
   set count [slice_clock_check $name $net]
+  estimate_parasitics -placement
   set after [slice_clock_sinks $sinks]
-  puts [format "slice clock phase: %s, %d sinks, %d inverters, mux %+.1f ps, widening at most %.1f ps expected,\
+  puts [format "slice clock phase: %s, %d sinks, %d inverters, mux %+.1f ps, widening at most %.1f ps timed,\
     high %.1f to %.1f ps (was %.1f to %.1f), rising edge %.1f to %.1f ps (was %.1f to %.1f)" $name $count \
-    [expr {$::slice_clock_count - $start}] $upstream $expected [lindex $after 0] [lindex $after 1] \
+    [expr {$::slice_clock_count - $start}] $upstream [lindex $kept 1] [lindex $after 0] [lindex $after 1] \
     [lindex $before 0] [lindex $before 1] [lindex $after 2] [lindex $after 3] [lindex $before 2] [lindex $before 3]]
 }
 puts "slice clock phase: $::slice_clock_count inverters on [llength $roots] trees"
 detailed_placement
 estimate_parasitics -placement
-
