@@ -71,7 +71,7 @@ slice-clock-phase-bad: slice-clock-phase-inputs
 	    echo "$(case): passed, but must fail"; case_status=1; \
 	  elif ! grep -q 'slice_clock_phase: $(phase_fault_$(case))' $(PHASE_BAD)/$(case)/phase_SS.log; then \
 	    echo "$(case): failed, but not on its fault"; case_status=1; \
-	  elif [ $(case) = slow_fall ] && awk '$$1 ~ /^p[0-3]l[0-3]$$/ && $$5 > 0 && !($$1 == "p1l1" && $$3 == "partition")' \
+	  elif [ $(case) = slow_fall ] && awk '$$1 ~ /^p[0-3]l[0-3]$$/ && $$4 ~ /^[0-9]+$$/ && $$5 > 0 && !($$1 == "p1l1" && $$3 == "partition")' \
 	      $(PHASE_BAD)/$(case)/phase_SS.txt | grep -q .; then \
 	    echo "$(case): failed, but not on P1's slice tree behind rx_l1_clk alone"; case_status=1; \
 	  else \
