@@ -1427,11 +1427,17 @@ bench's own cell delays, and on each mux's own delays from the routed top at SS
 and at FF, rise and fall apart (``make clock-mux-layout``), where the phases are
 taken at the mux output, at the partition's slice clock pins and at the top's
 lane registers. The mux output and the slice clock pins are the mux's output
-and are judged against 300 ps. The lane registers sit behind clock trees of
-their own, whose buffers shift the duty cycle by a few picoseconds each in
-steady running as much as after a switch; their shortest phase is given as a
-figure, and their pulse width is judged by sign-off's timing like that of
-every other register.
+and are judged against 300 ps there.
+
+The trees behind the mux must keep the phase as well. A flat timing session on
+the routed top and partitions (``make slice-clock-phase``) takes the steady high
+and low phase at every register clock pin that a slice clock reaches, the top's
+lane registers and the slice registers inside all four partitions, from each
+gate of every mux, at SS and at FF, and fails on any pin below 300 ps. A clock
+buffer at SS falls more slowly than it rises and widens the high phase by 2 to
+5 ps, so every path of the slice trees at both levels carries a pair of
+inverters, placed after the tree is built so that the buffers between the two
+carry the other polarity.
 
 The latency from a lane pin to the CDC FIFO write is checked by an own bench
 (``make lane-latency``). It stays outside the sign-off testbench because it reads
