@@ -120,7 +120,7 @@ top-congestion-map: $(TOP_RESULTS)/5_1_grt.def
 # and the summed IR drop of both runs, going on past a failure so that every check reports
 .PHONY: own-checks
 own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad \
-  keepout-place keepout-place-bad
+  keepout-place keepout-place-bad clock-checks
 
 # SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending
 SIGNOFF_ARGS ?=
@@ -144,10 +144,19 @@ own-simulations: top-final
 own-timing: top-final
 	$(MAKE) flat-timing flat-bad-input flat-timing-openroad flat-openroad-bad-input ir-sum-cases
 
+# the slice clocks on the routed pair: the phase at every register behind the muxes, and the mux
+# bench on the layout's delays, each with its bad inputs
+.PHONY: clock-phase-checks clock-checks
+clock-phase-checks: top-final
+	$(MAKE) slice-clock-phase slice-clock-phase-bad
+
+clock-checks: clock-phase-checks
+	$(MAKE) clock-mux-layout clock-mux-delays-bad clock-mux-polarity-bad
+
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
 # top's layout, each layout at its own pinned thread count.
-CI_GATE := port-views top-final own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check
+CI_GATE := port-views top-final own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check clock-phase-checks
 .PHONY: ci-gate
 ci-gate: $(CI_GATE)
 
