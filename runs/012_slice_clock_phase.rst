@@ -110,7 +110,7 @@ above and was given up on the tree step's estimates.
 Results
 -------
 
-Both levels were built from commit 75e8638 to the routed layout (``make port-final``,
+Both levels were built from commit 67a8206 to the routed layout (``make port-final``,
 ``make port-views``, ``make top-final``) in the engineer's build folder, and
 ``make slice-clock-phase`` passes on the pair:
 
@@ -133,13 +133,13 @@ Shortest phase at any register clock pin behind the slice muxes, from either gat
    * - Release 1.0
      - 281.1 / 312.2
      - 291.9 / 311.4
-   * - Pair before the leaf drivers (commit 508cac2)
+   * - Pair before the leaf drivers (commit cfd3363)
      - 306.9 / 315.7
      - 300.0 / 313.3
-   * - Cluster inverters, one plan (commit ad242b7)
+   * - Cluster inverters, one plan (commit 1f6965b)
      - 309.3 / 316.2
      - 300.6 / 315.3
-   * - Plans timed (commit 75e8638)
+   * - Plans timed (commit 67a8206)
      - 309.8 / 316.4
      - 305.7 / 314.2
 

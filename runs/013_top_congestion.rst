@@ -114,7 +114,7 @@ Routed layout
 -------------
 
 The top with fixes 1 to 3 was taken on to the final layout (``make top-final`` at 4 threads,
-then ``make top-flow-check`` and ``make top-check``), and built once more from commit 8745c11,
+then ``make top-flow-check`` and ``make top-check``), and built once more from commit 0062fa9,
 after two changes to comments in its scripts, with the same GDS and flow check. The detailed
 router started from fewer violations and reached none in its fourth round, where the release
 top needed ten:

@@ -25,12 +25,12 @@ the sign-off budget are unchanged, and the partition sets no such file.
 
 Commits, in order:
 
-- 62f28f8, the repair stage sources a level's ``ECO_PORT_MARGINS`` file,
-- e988bdf, the top's margin file and its config line,
-- 2e4682c, the reference session reads LEF files when it runs in openroad, and the shift report
+- dbcd94e, the repair stage sources a level's ``ECO_PORT_MARGINS`` file,
+- f0cdea0, the top's margin file and its config line,
+- 2242272, the reference session reads LEF files when it runs in openroad, and the shift report
   lists hold and setup at each chain output,
-- bbf23ee, ``make flat-timing-openroad`` and ``make flat-openroad-bad-input``,
-- fe972d9, both in ``own-timing``.
+- 8e801f6, ``make flat-timing-openroad`` and ``make flat-openroad-bad-input``,
+- bc00728, both in ``own-timing``.
 
 The openroad session of record 011 was not in the history, so it was written again. openroad
 links only on a technology, so it reads the kit's LEF files and the partition's abstract. On the

@@ -6,7 +6,7 @@ The release abstract of ``ohp_top`` was written with ``write_abstract_lef
 the six implant layers and M1 to M7. The keep-out that the floorplan leaves free below M5 was
 therefore closed in the abstract, and the chip could not place its monitor there.
 
-The top's view rule (commit 838a3e3) now keeps that abstract as ``ohp_top_closed.lef`` and
+The top's view rule (commit 0440888) now keeps that abstract as ``ohp_top_closed.lef`` and
 writes ``ohp_top.lef`` from it with ``scripts/keepout.py``. The keep-out is the routed DEF's one
 placement blockage. The database also holds the M1 to M4 obstructions of the floorplan on the
 same rectangle, but the routed DEF does not carry them, so the script reads the blockage and
@@ -104,7 +104,7 @@ inside those two edges. The integration notes say so under "Keep-out".
 Bundle check
 ------------
 
-``check_handoff.py bundle`` (commit 40ccdfb) now takes the top's routed DEF and the layer map
+``check_handoff.py bundle`` (commit 9c2c6e7) now takes the top's routed DEF and the layer map
 and judges the bundle's abstract against the keep-out and the bundle's GDS, which adds about
 15 s to the check. This build copy holds no sign-off folder, so the checks read the release
 run's reports (``HANDOFF_SIGNOFF_ohp_port`` and ``HANDOFF_SIGNOFF_ohp_top`` given on the
@@ -150,7 +150,7 @@ theirs. The copy closed as at release 1.0 is the release abstract byte for byte.
 Placement in the keep-out
 -------------------------
 
-``make keepout-place`` (commits 41ecd0a and 6088958) places the stand-in monitor
+``make keepout-place`` (commits 84606e6 and 60b8193) places the stand-in monitor
 (``tests/cases/keepout_monitor.lef``, 40 x 40 um, CLASS BLOCK, M1 to M4 obstructed, eight signal
 pins and a supply pair on M4) on the keep-out of the routed DEF, with the top at the origin, in
 a router session. Overlap is judged on each layer of the monitor as a monitor shape (obstruction

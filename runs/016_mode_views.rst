@@ -5,9 +5,9 @@ Release 1.0 handed off one set of the top's timing views, written in 400G mode, 
 timing in 4x100G mode or in shift had no view of ``ohp_top``. The top now has views of its own
 for each mode at SS, TT and FF, ``ohp_top_<mode>_<corner>.lib``, each written from that mode's
 view constraints (``constraints/ohp_top_views_<mode>.sdc``: the mode's clocks, case analysis,
-derates and loads, no driving cell), one corner a session (commit b586114). The hand-off copies
-and checks all nine (commit ce2f94e), and the view accuracy page compares each with flat timing
-at the top's ports (commit d1fbe0c).
+derates and loads, no driving cell), one corner a session (commit 8b05118). The hand-off copies
+and checks all nine (commit fc426a8), and the view accuracy page compares each with flat timing
+at the top's ports (commit d37ada9).
 
 All runs were made on a copy of the release 1.0 build (the routed top and partition of record
 011). The layouts were not rebuilt.
