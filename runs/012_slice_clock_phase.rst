@@ -225,7 +225,7 @@ Not run
 -------
 
 - Sign-off was not run on either level. Its timing, pulse width, skew, port register spread and
-  insertion delay checks, which the added inverters move, are open until the lead's rebuild.
+  insertion delay checks, which the added inverters move, are judged by the release rebuild (record 017).
 - ``make flat-timing`` was not run on the new pair.
 - The views' accuracy, the hand-off, the own simulations and the top's views were not run
   again.

@@ -191,7 +191,7 @@ four east pins and above 93.6% of each supply bar (``build/keepout/open/place.lo
 Not checked
 -----------
 
-- The view rule has not run in sequence. The lead's rebuild will be its first run of
+- The view rule has not run in sequence. The release rebuild (record 017) is its first run of
   ``abstract.tcl`` followed by the post-step, and ``make handoff`` and ``make check-handoff``
   on that build are the first to copy and judge the new abstract from a clean build.
 - Spacing between the monitor's shapes and the block's is not judged by the session. The

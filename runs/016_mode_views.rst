@@ -56,7 +56,7 @@ Views written
 -------------
 
 The top's content stamp lists the partition's view files by absolute path, which differ in this
-worktree from the build that was copied, so ``make top-views`` alone would have restarted the
+checkout from the build that was copied, so ``make top-views`` alone would have restarted the
 top's layout. The rule's own command (the flow's ``run`` with ``flow/common/abstract.tcl``) was
 first run directly for each mode and corner, at 4 threads, on the copied ``6_final`` results;
 each session took 10 to 18 s. The rule itself was then run with the layout held off, ``make -o
