@@ -5,19 +5,19 @@ ohp_port,bench_latency_max_ns,6.332
 ohp_port,bench_management_blocks,2319
 ohp_port,bench_overhead_blocks_offered,672
 ohp_port,bench_throughput_gbps,1600
-ohp_port,cell_area_um2,5344.68
+ohp_port,cell_area_um2,5418.02
 ohp_port,core_area_um2,8188.86
 ohp_port,die_area_um2,8609.34
 ohp_port,excepted_endpoints,3260
 ohp_port,exceptions,40
-ohp_port,hold_slack_ns,0.00404
+ohp_port,hold_slack_ns,0.006859
 ohp_port,max_delays_ns,0.625
 ohp_port,period_ns,0.63993
-ohp_port,power_mw,28.9867
-ohp_port,setup_slack_ns,0.007664
+ohp_port,power_mw,31.2526
+ohp_port,setup_slack_ns,0.004425
 ohp_port,synth_cells,27149
 ohp_port,timed_endpoints,55428
-ohp_port,wire_length_um,188706
+ohp_port,wire_length_um,188874
 ohp_top,bench_cycles,9971
 ohp_top,bench_data_blocks_offered,36706
 ohp_top,bench_latency_max_ns,6.332
