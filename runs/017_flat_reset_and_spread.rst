@@ -146,14 +146,14 @@ where the pairs cost the lane registers and the partition pin the same.
 The fix is not made here. One that fits is a leaf-level step in the top's post-tree script, after
 the pairs: per slice root, compare the lane registers' rising arrival with the partition pin's
 arrival plus the view's latency, as the tree builder balanced them, and take out fanout-one delay
-buffers of the lane branch until the difference is below one buffer. On p3l2 that is one BUFx4
-of the chain, about 30 ps as a falling edge at SS. A flat timing session on the new pair at SS, with ``clkbuf_2_0_0__13226_``
-taken out of the netlist and the parasitics left as they were, read the lane registers' rising
-edge at 350.3 ps (was 380.9) and their high phase at 321.2 ps (was 316.5), with the partition pin
-unchanged. With the domain's mean moving by 66/2104 of the shift, that puts them about 2 ps off
-it. The layout was not changed and the
-port spread item was not run on it. The lane registers' input hold and the paths from them into
-the partition gain or lose the same 30 ps and would need the flat check again.
+buffers of the lane branch until the difference is below one buffer. On p3l2 that is one BUFx4 of
+the chain, about 30 ps as a falling edge at SS. A flat timing session on the new pair at SS, with
+``clkbuf_2_0_0__13226_`` taken out of the netlist and the parasitics left as they were, read the
+lane registers' rising edge at 350.3 ps (was 380.9) and their high phase at 321.2 ps (was 316.5),
+with the partition pin unchanged. With the domain's mean moving by 66/2104 of the shift, that puts
+them about 2 ps off it. The layout was not changed and the port spread item was not run on it. The
+lane registers' input hold and the paths from them into the partition gain or lose the same 30 ps
+and would need the flat check again.
 
 Not run, and open
 -----------------
