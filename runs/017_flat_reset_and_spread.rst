@@ -34,6 +34,10 @@ Flat timing leaves the top 656.5 - 289.0 = 367.5 ps to the pin. The top's margin
 (``flow/ohp_top/eco_port_margins.tcl``) now asks repair, in every mode, for 357.5 ps at the pin,
 10 ps inside that, by bounding ``core_rst_n`` to ``u_port*/core_rst_n`` at 357.5 + 112.0 = 470 ps
 against the view's check. The file cites this derivation. Sign-off's constraints are unchanged.
+The bound committed for the release (commit 4f9ddc7) is 475 ps, derived the same way from
+sign-off's reading of the candidate, +123.0 ps at ``u_port0/core_rst_n`` with a check of about
+116 ps there. The figures below come from a trial layout of the top with the 470 ps bound; those
+of the release layout are in record 018.
 A bound at the driver of the pin net was tried first, in a timing session on the candidate top,
 and dropped, because the router cuts every path at a pin named by ``set_max_delay -to``, and the
 driver of one partition's pin lies on the path to another's.
