@@ -13,7 +13,10 @@ what the chip must provide and what it may rely on at the block's boundary.
 
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
-runs/010 and, rebuilt to the same GDS files, to the release run of runs/011.
+runs/010 and, rebuilt to the same GDS files, to the release run of runs/011,
+where a table names no later record. Release 1.1 (runs/018) keeps the outline,
+pins, keep-out and supply grid of those layouts, and the figures that it
+measured again name records 012 to 018.
 Figures that rest on
 the SRAM's typical-only view or on the partition's views are estimates.
 
@@ -924,8 +927,8 @@ following hold:
 Open items
 ==========
 
-The sign-off's pending list is empty at the release (record 011). The hand-off views have the
-following limits.
+The sign-off's pending list is empty at release 1.1 (record 018). The hand-off views and the
+layout have the following limits.
 
 .. list-table::
    :header-rows: 1
@@ -939,14 +942,19 @@ following limits.
    * - The partitions' views carry no power.
      - The block's power and the top's IR run leave out the partitions'
        current, see "Power".
-   * - The top's lane registers take a slice clock phase of 280.7 ps at SS on
-       the layout's delays (``make clock-mux-layout``, runs/011), 281.2 ps of it
-       in steady running, from the duty-cycle shift of their clock trees; the
-       mux output keeps 306.0 ps and the slice clock pins 303.8 ps.
-     - None at the pins; the registers' pulse width is within sign-off's
-       pulse-width check. An inverter behind each slice mux's OR with
-       inverting leaf drivers kept 303.5 ps there on a copy of the layout and
-       is not in the flow.
+   * - The lane registers of ``rxl_p3_l2`` sit 28.4 ps after their clock's
+       mean arrival in flat timing at SS in ``func_4x100g`` (limit 25 ps), and
+       eight other lanes 10 to 22 ps after it (runs/017, runs/018).
+     - The inverter pair of that slice tree lies around four delay buffers, so
+       the lane registers take the clock later than the partition's registers.
+       Sign-off's clock check with the partition's views passes. A chip-level
+       check of the port registers' spread over the flat netlist reads the
+       figure above.
+   * - Global routing of the top ends with 33 tracks of overflow, on M6 at the
+       pin edge of the SRAM column beside P2 (runs/013, runs/018).
+     - None at the boundary. The detailed router finishes with no violation.
+       The overflow lies under the fabric bus of P2 and can lengthen wires in a
+       later ECO there.
    * - Port budgets count from the register nearest each clock's mean arrival
        in the top's timing with the partitions' views, as the hand-off
        constraints write them out. Over every register, the partitions'
