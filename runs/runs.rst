@@ -170,3 +170,75 @@ Area is the cell area without macros, in um2.
      - 1,445
      - 0
      - 7,996
+   * - 012
+     - ``ohp_port``
+     - routed, slice tree inverter pairs (flow check)
+     - +8.0
+     - 0
+     - +6.4 (shift, FF)
+     - n/a
+     - 0
+     - n/a
+   * - 012
+     - ``ohp_top``
+     - routed, slice tree inverter pairs (flow check)
+     - +10.7
+     - 0
+     - +5.8 (FF)
+     - n/a
+     - 0
+     - n/a
+   * - 013
+     - ``ohp_top``
+     - routed, pin field blockages and layer settings (flow check)
+     - +17.8
+     - 0
+     - +4.2 (shift, FF)
+     - 14
+     - 0
+     - n/a
+   * - 014
+     - ``ohp_top``
+     - routed, chain output hold margin (flow check)
+     - +21.2
+     - 0
+     - +4.6 (FF)
+     - 1,445
+     - 0
+     - n/a
+   * - 017
+     - ``ohp_top``
+     - routed trial, reset bound at the partition pins (flow check)
+     - +25.4
+     - 0
+     - +4.6 (shift, FF)
+     - n/a
+     - 0
+     - n/a
+   * - 018
+     - ``ohp_port``
+     - release candidate and release sign-off
+     - +4.4
+     - 0
+     - +6.9 (shift, FF)
+     - 1
+     - 0
+     - 5,418
+   * - 018
+     - ``ohp_top``
+     - release candidate, sign-off hold miss at the ring inputs
+     - +25.4 (flow check)
+     - 0
+     - -2.2 (shift, FF)
+     - 33
+     - 0
+     - n/a
+   * - 018
+     - ``ohp_top``
+     - release sign-off, with the repair margins
+     - +10.7
+     - 0
+     - +5.0 (FF)
+     - 33
+     - 0
+     - 8,193
