@@ -516,23 +516,25 @@ straps adds to it.
      - Limit
      - Source
    * - partition, from its M6 pins
-     - 0.45% (3.14 mV)
-     - 0.98% (6.85 mV)
+     - 0.46% (3.23 mV)
+     - 0.98% (6.86 mV)
      - 1%
-     - sign-off, runs/010
+     - sign-off, runs/018
    * - top, from its M7 straps
-     - 0.99% (6.90 mV)
-     - 0.73% (5.08 mV)
+     - 1.06% (7.44 mV), over its share
+     - 0.78% (5.48 mV)
      - 1%
-     - sign-off, runs/010
+     - sign-off, runs/018
    * - summed through both levels
-     - 1.43%
-     - 1.70%
+     - 1.52%
+     - 1.76%
      - 2%
-     - ``make ir-sum``, runs/010
+     - ``make ir-sum``, runs/018
 
-The top's worst drop stands at P0's supply pins, where the partitions' current
-enters. The summed row adds the top's drop at the partition pins to the
+The top's worst drop stands at the partitions' supply pins, where the
+partitions' current enters. On VDD it exceeds the top's 1% share in the layout
+of record 018, whose partitions draw more clock power than those of release 1.0,
+and the sum stays inside 2%. The summed row adds the top's drop at the partition pins to the
 partition's own worst drop. The SRAM current rests on the assumed SRAM power
 given under "Power". The figures are estimates.
 
@@ -552,18 +554,18 @@ not counted.
      - Power
      - Source
    * - top's own cells, clock trees included
-     - 47.0 mW
-     - sign-off, runs/010
+     - 49.0 mW
+     - sign-off, runs/018
    * - four partitions and 16 SRAMs (each SRAM from its Liberty view plus the
        4 mW that the sign-off adds)
-     - 250.9 mW
-     - sign-off, runs/010
+     - 260.0 mW
+     - sign-off, runs/018
    * - top's run in all
-     - 297.9 mW
-     - sign-off, runs/010
+     - 308.9 mW
+     - sign-off, runs/018
    * - one partition, its own run
-     - 29.0 mW
-     - sign-off, runs/010
+     - 31.3 mW
+     - sign-off, runs/018
 
 The top's run takes each partition's power from the partition's own sign-off
 run, and each SRAM from its Liberty view plus the 4 mW that the specification
@@ -940,8 +942,9 @@ layout have the following limits.
      - The 16 SRAM cells are empty in the block's GDS, and the chip must merge
        an SRAM layout before its own DRC and LVS.
    * - The partitions' views carry no power.
-     - The block's power and the top's IR run leave out the partitions'
-       current, see "Power".
+     - A chip-level power or IR run that reads the partition's views gets no
+       power for the partitions. The block's own runs take it from the
+       partition's sign-off, see "Power".
    * - The lane registers of ``rxl_p3_l2`` sit 28.4 ps after their clock's
        mean arrival in flat timing at SS in ``func_4x100g`` (limit 25 ps), and
        eight other lanes 10 to 22 ps after it (runs/017, runs/018).
