@@ -1,16 +1,131 @@
-=========================
-Tofana-OHP release 1.0
-=========================
+=====================
+Tofana-OHP releases
+=====================
 
-Release 1.0 delivers the receive MTN section overhead processor as the hardened
+Each release delivers the receive MTN section overhead processor as the hardened
 block ``ohp_top``, with the four copies of the partition ``ohp_port`` inside it.
 The chip carries one block for each line side. How the block is connected, how
 the hand-off views are used and what the hand-off leaves open are given in
 *Tofana-OHP integration notes*.
 
 
+Release 1.1
+===========
+
+Release 1.1 keeps the RTL of release 1.0 (commit fa84268) and changes the layout, the
+hand-off views and the checks. Record 018 gives the runs. Release 1.1 is not released: the
+partition passes its release run, and the top's release run fails on one item, the static drop
+on VDD, 1.063% against the 1% limit. Release 1.0 remains the signed-off release.
+
+Changes from release 1.0
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and result
+   * - The top's abstract leaves the keep-out open below M5, and obstructs M5
+       to M7 there only over the layout's own shapes (record 015).
+     - The abstract of release 1.0 obstructed M1 to M7 over the whole outline,
+       so the chip could not place its monitor in the keep-out. The bundle check
+       now judges the abstract against the routed DEF's keep-out and fails on
+       the abstract of release 1.0, and ``make keepout-place`` places a
+       40 × 40 um stand-in of the monitor there with no overlapping shapes.
+   * - The top has timing views for every mode, ``ohp_top_<mode>_<corner>.lib``
+       (record 016).
+     - The views of release 1.0 were written in 400G mode only. Each mode's
+       views are compared with flat timing in ``doc/timing_views.rst``.
+   * - Every path of each slice clock tree carries a pair of inverters, at both
+       levels (record 012).
+     - The trees widened the high phase by up to 38 ps at SS, so the top's lane
+       registers saw 281.1 ps and the partitions' slice registers 291.9 ps, below
+       the specification's 300 ps. ``make slice-clock-phase`` now judges every
+       register clock pin behind the muxes and reads 308.5 ps at the top's lane
+       registers and 304.4 ps in the partitions at SS (314.8 and 314.0 ps at FF).
+   * - Partial blockages over the east pin fields, 85% of the tracks on M6 and
+       M7 at global routing, and 50 rip-up rounds (record 013).
+     - The top went to detailed routing with 2,263 tracks of overflow. The
+       release layout goes with 33 (see "Open items" in *Tofana-OHP
+       integration notes*).
+   * - The routed-layout repair holds the top's chain outputs, the ring inputs
+       and ``mgt_tready`` 17 ps beyond its margin in shift, and bounds
+       ``core_rst_n`` into the partitions at 475 ps (records 014, 017, 018).
+     - Hold at these ports rested on which register a timer picks as the port
+       budgets' reference, and the candidate of this release missed hold at the
+       ring inputs by 2.2 ps in sign-off. The partition's view hid 143 ps of the
+       reset path from the top, which flat timing read at -20.6 ps.
+
 Contents
-========
+--------
+
+The bundle is that of release 1.0 with two differences. The top's timing views
+are ``ohp_top_<mode>_<corner>.lib`` for ``func_400g``, ``func_4x100g`` and
+``scan_shift`` at slow, typical and fast, nine files in place of three, and its
+abstract ``ohp_top.lef`` leaves the keep-out open. The top's folder has 26
+files and the partition's 20.
+
+Rebuilding
+----------
+
+The commands of release 1.0 rebuild release 1.1 from its commit. ``make signoff``
+now also writes the top's views and runs the keep-out placement, the slice clock
+checks and flat timing on openroad's reference pick among the own checks.
+
+Release record
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Entry
+     - Value
+   * - release commit
+     - none yet; the candidate runs were made from commit 7788371
+       (``ohp_port``) and commit b6086f8 (``ohp_top``)
+   * - sign-off verdict, ``ohp_port``
+     - ``SIGNOFF PASS ohp_port: 28 passed`` (``signoff run --release``, commit
+       7788371)
+   * - sign-off verdict, ``ohp_top``
+     - ``SIGNOFF FAIL ohp_top (not signed off): 29 passed; failed: ir``
+       (``signoff run --release``, commit b6086f8); listed in ``signoff/pending``
+   * - own checks
+     - all pass on the pair (``make -k own-checks``), with one listed miss in
+       flat timing, the port spread of ``rxl_p3_l2`` (28.4 ps against 25)
+   * - summed IR drop (``make ir-sum``)
+     - PASS, 1.52% on VDD and 1.76% on VSS (limit 2%)
+   * - bundle check (``make check-handoff``)
+     - ``check_handoff: PASS`` (46 files, the GDS files the judged ones, the
+       keep-out items and the nine views of the top), in the clean checkout of
+       the candidate; the 17 damaged copies of ``make check-handoff-bad`` and the two of
+       ``make handoff-sdc-bad`` each fail on their own item
+   * - SHA-256 of ``MANIFEST.sha256``
+     - ``b10d2fc9a5d854c105e41504690a1b5214763b92a3df6eb0f7f3e217e73c2102``
+   * - SHA-256 of the top's GDS
+     - ``7a3b4413f4575ba450c9ce4892e0226ad591200a08d5387e551155e35d34a008``
+   * - SHA-256 of the partition's GDS
+     - ``f5e78790728256b6dfcda0291656ce0b08c7ed2255d2f866b55ed7e85eaece40``
+   * - rows of the pending list
+     - two: the top's VDD drop and flat timing's port spread of ``rxl_p3_l2``
+   * - ``make signoff`` from a clean checkout
+     - started in a clean checkout of the candidate commit 8530641 and stopped
+       during its own checks; its parts were run in the same checkout (record
+       018)
+   * - run record of the release
+     - runs/018
+
+
+Release 1.0
+===========
+
+The record of release 1.0 below is kept as it was released, so that release 1.0
+can be rebuilt from its commit.
+
+
+Contents
+--------
 
 ``make handoff`` writes the hand-off views into ``build/handoff``, with one
 folder for each level and ``MANIFEST.sha256``, which lists the SHA-256 hash of
@@ -66,7 +181,7 @@ their locked limits and pending list, the run records, and the documents
 
 
 Rebuilding
-==========
+----------
 
 Every file of the release is rebuilt from a clean checkout of the release
 commit with the installed tools, which are listed with their versions in
@@ -98,7 +213,7 @@ item.
 
 
 Release record
-==============
+--------------
 
 The entries below come from the release runs of record 011 and from ``make handoff`` in a clean
 checkout of the release commit.
