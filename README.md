@@ -110,6 +110,7 @@ make view-accuracy-doc # both levels' views against flat timing, doc/timing_view
 make slice-clock-phase # the slice clock phase at every register behind the muxes, both levels
 make keepout-place     # a stand-in of the chip's monitor placed in the top's keep-out
 make flat-timing-openroad # flat timing on openroad's pick of the port budgets' reference registers
+make top-congestion-map # the top's global-route overflow map (doc/images/ohp_top_congestion.png with CONGESTION_MAP)
 make signoff           # every level to GDS, the own checks, both sign-offs and the summed IR drop
 make signoff SIGNOFF_ARGS=--release   # the same as the release run (signoff/pending must be empty)
 make scan-shift-x      # scan shift with every synchronizer first stage and scan flop data input at X
