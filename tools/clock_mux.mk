@@ -21,8 +21,8 @@ clock-mux:
 
 # The routed top and the partition's timing views are copied first, since a new layout run may
 # replace them while the two corners are timed.
-CLOCK_MUX_DB ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_MUX_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CLOCK_MUX_DB ?= $(TOP_OUT)/6_final.odb
+CLOCK_MUX_SPEF ?= $(TOP_OUT)/6_final.spef
 CLOCK_MUX_PORT_VIEWS ?= $(PORT_VIEWS)
 CLOCK_MUX_IN := $(CLOCK_MUX_DIR)/in
 

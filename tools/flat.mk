@@ -2,6 +2,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
 PORT_RESULTS ?= $(CURDIR)/build/ohp_port/results/asap7/ohp_port/base
 TOP_RESULTS ?= $(CURDIR)/build/ohp_top/results/asap7/ohp_top/base
+TOP_OUT ?= $(TOP_RESULTS)
 
 # flat timing of the top through the four partitions, and the clock tree figures, in the router
 # One session for each mode and corner, because generated clocks mix corners when several are
@@ -9,7 +10,7 @@ TOP_RESULTS ?= $(CURDIR)/build/ohp_top/results/asap7/ohp_top/base
 FLAT_DIR := $(CURDIR)/build/flat
 FLAT_IN := $(FLAT_DIR)/in
 FLAT_MODES ?= func_400g func_4x100g scan_shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typical fast
 FLAT_THREADS ?= 4
 
 FLAT_PORT_NETLIST ?= $(FLAT_IN)/port/6_final.v
@@ -42,19 +43,19 @@ endef
 # whose pins and latencies need not agree, and is refused.
 .PHONY: flat-inputs flat-timing flat-bad-input
 flat-inputs:
-	test $(TOP_RESULTS)/6_final.v -nt $(PORT_RESULTS)/6_final.v || \
+	test $(TOP_OUT)/6_final.v -nt $(PORT_RESULTS)/6_final.v || \
 	  { echo "flat-inputs: the partition's layout is newer than the top's, rebuild the top first"; exit 1; }
 	rm -rf $(FLAT_IN)
 	mkdir -p $(FLAT_IN)/port $(FLAT_IN)/top
 	cp $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.spef $(FLAT_IN)/port/
-	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(FLAT_IN)/top/
+	cp $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef $(FLAT_IN)/top/
 	mkdir -p $(FLAT_IN)/views
 	cp $(foreach corner,$(FLAT_CORNERS),$(PORT_VIEWS)/ohp_port_$(corner).lib) $(FLAT_IN)/views/
 	cd $(FLAT_IN) && sha256sum port/* top/* views/* > inputs.sha256
 
 # Every session runs, and the target fails at the end if one of them failed. A session that
 # left no rows is entered as failed.
-FLAT_ROW := '%-12s %-5s %-14s %-12s %10s %8s  %-6s %s\n'
+FLAT_ROW := '%-12s %-7s %-14s %-12s %10s %8s  %-6s %s\n'
 flat-timing: flat-inputs
 	mkdir -p $(FLAT_DIR)
 	status=0; \
@@ -80,6 +81,8 @@ flat-timing: flat-inputs
 # the session on bad inputs, each of which must fail it: the partition's parasitics missing, cut
 # after the first net, the top's in their place, a partition netlist with a cell that no library
 # holds, and the written constraints missing
+# The cases read the constraints that flat-timing writes, without which three of them failed on
+# that file rather than on their own input, so flat-timing comes first.
 FLAT_BAD := $(FLAT_DIR)/bad
 FLAT_BAD_CASES := missing_spef one_net_spef top_spef unknown_cell missing_reference
 flat_bad_missing_spef := FLAT_PORT_SPEF=$(FLAT_BAD)/none.spef
@@ -88,7 +91,9 @@ flat_bad_top_spef := FLAT_PORT_SPEF=$(FLAT_TOP_SPEF)
 flat_bad_unknown_cell := FLAT_PORT_NETLIST=$(FLAT_BAD)/unknown_cell.v
 flat_bad_missing_reference := FLAT_REFERENCE_SDC=$(FLAT_BAD)/none.sdc
 
-flat-bad-input: flat-inputs
+flat-bad-input: flat-timing
+	@[ -s $(FLAT_DIR)/reference/func_400g_slow.sdc ] || \
+	  { echo "flat-bad-input: no written constraints in $(FLAT_DIR)/reference, run make flat-timing first"; exit 1; }
 	rm -rf $(FLAT_BAD)
 	mkdir -p $(addprefix $(FLAT_BAD)/,$(FLAT_BAD_CASES))
 	sed '/^\*END/q' $(FLAT_PORT_SPEF) > $(FLAT_BAD)/one_net.spef

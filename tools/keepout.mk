@@ -8,7 +8,7 @@ KEEPOUT_SAYS := overlapping shape pairs
 
 # $(call keepout_session,ABSTRACT,FOLDER)
 keepout_session = mkdir -p $(KEEPOUT_WORK)/$(2) && \
-  area=$$(python3 scripts/keepout.py window $(TOP_RESULTS)/6_final.def) && \
+  area=$$(python3 scripts/keepout.py window $(TOP_OUT)/6_final.def) && \
   KEEPOUT_AREA="$$area" KEEPOUT_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   KEEPOUT_BLOCK_LEF=$(1) KEEPOUT_MONITOR_LEF=$(CURDIR)/$(KEEPOUT_MONITOR) KEEPOUT_WORK=$(KEEPOUT_WORK)/$(2) \
   $(LAYPNR) -threads 2 -no_splash -exit $(CURDIR)/scripts/keepout_place.tcl > $(KEEPOUT_WORK)/$(2)/place.log 2>&1

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 RESET_X_DIR := build/reset_x
 RESET_X_SIMULATOR := poppy sim --threads 4 --timescale 1ns/1ps
 RESET_X_CELL_OPTIONS := -nospecify
-RESET_X_TOP_NETLIST = $(or $(TOP_RESULTS),$(CURDIR)/build/ohp_top/results/asap7/ohp_top/base)/6_final.v
+RESET_X_TOP_NETLIST = $(or $(TOP_OUT),$(CURDIR)/build/ohp_top/results/asap7/ohp_top/base)/6_final.v
 RESET_X_PORT_NETLIST = $(or $(PORT_RESULTS),$(CURDIR)/build/ohp_port/results/asap7/ohp_port/base)/6_final.v
 
 reset_x_run = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(RESET_X_DIR) SIMULATOR="$(RESET_X_SIMULATOR)" \

@@ -36,7 +36,7 @@ scan-shift-top:
 	rm -rf $(SCAN_SHIFT_DIR)/top
 	mkdir -p $(SCAN_SHIFT_DIR)/top/in/port $(SCAN_SHIFT_DIR)/top/in/top
 	cp $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/scan_chains.txt $(SCAN_SHIFT_DIR)/top/in/port/
-	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt $(SCAN_SHIFT_DIR)/top/in/top/
+	cp $(TOP_OUT)/6_final.v $(TOP_OUT)/scan_chains.txt $(SCAN_SHIFT_DIR)/top/in/top/
 	$(call scan_shift_bench,$(SCAN_SHIFT_DIR)/top,ohp_top,\
 	  $(SCAN_SHIFT_DIR)/top/in/top/6_final.v $(SCAN_SHIFT_DIR)/top/in/port/6_final.v,\
 	  $(SCAN_SHIFT_DIR)/top/in/top/scan_chains.txt,scan_clk,\
@@ -85,7 +85,7 @@ define scan_shift_x
 	rm -rf $(1)
 	mkdir -p $(1)/in/port $(1)/in/top
 	cp $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/scan_chains.txt $(1)/in/port/
-	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt $(1)/in/top/
+	cp $(TOP_OUT)/6_final.v $(TOP_OUT)/scan_chains.txt $(1)/in/top/
 	$(call scan_shift_bench,$(1),ohp_top,$(1)/in/top/6_final.v $(1)/in/port/6_final.v,\
 	  $(1)/in/top/scan_chains.txt,scan_clk,--inner-chain-file $(1)/in/port/scan_chains.txt \
 	  --force-x '$(2)' --scan-data-x $(3)) > $(1)/trace.log || { cat $(1)/trace.log; exit 1; }

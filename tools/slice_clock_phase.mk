@@ -28,12 +28,12 @@ endef
 # The top is laid out on the partition's views, so a partition rebuilt after the top leaves a pair
 # whose pins and latencies need not agree, and is refused.
 slice-clock-phase-inputs:
-	test $(TOP_RESULTS)/6_final.v -nt $(PORT_RESULTS)/6_final.v || \
+	test $(TOP_OUT)/6_final.v -nt $(PORT_RESULTS)/6_final.v || \
 	  { echo "slice-clock-phase-inputs: the partition's layout is newer than the top's, rebuild the top first"; exit 1; }
 	rm -rf $(PHASE_IN)
 	mkdir -p $(PHASE_IN)/port $(PHASE_IN)/top
 	cp $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.spef $(PHASE_IN)/port/
-	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(PHASE_IN)/top/
+	cp $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef $(PHASE_IN)/top/
 	cd $(PHASE_IN) && sha256sum port/* top/* > inputs.sha256
 
 slice-clock-phase: slice-clock-phase-inputs
