@@ -193,9 +193,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
 lassign [dict get $target utilization] lowest highest
-verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
-  [format "%.1f%% (%d cells, %.0f um2 of cells and %.0f of macros over %.0f um2), %s%% to %s%% allowed" \
-    $utilization $cells $cell_area $macro_area $free $lowest $highest]
+set figure [format "%.1f%% (%d cells, %.0f um2 of cells and %.0f of macros over %.0f um2), %s%% to %s%% allowed" \
+  $utilization $cells $cell_area $macro_area $free $lowest $highest]
+# The target holds for the placed database. A routed one also carries the tree's and the repair's
+# cells, so there the figure is printed and judged on the placed database of the same layout.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  puts [format "SKIP %-12s %s, judged on the placed database" utilization $figure]
+} else {
+  verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] $figure
+}
 
 # pins on their edges
 set misplaced {}

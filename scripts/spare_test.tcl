@@ -11,6 +11,20 @@ if {[info exists ::env(SPARE_TEST_ADD)] && $::env(SPARE_TEST_ADD)} {
   detailed_placement
 }
 
+# spares that an ECO has taken, one instance a line, which are judged as used, not as tied
+set used {}
+if {[info exists ::env(SPARE_TEST_USED)] && $::env(SPARE_TEST_USED) ne ""} {
+  set channel [open $::env(SPARE_TEST_USED)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 1} {
+      lappend used $line
+    } elseif {[llength $line] > 1} {
+      error "unparsed line in $::env(SPARE_TEST_USED): $line"
+    }
+  }
+  close $channel
+}
+
 set failures 0
 proc verdict {name passed detail} {
   puts [format "%s %-10s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
@@ -93,6 +107,9 @@ proc test_tied {} {
       }
     }
     dict for {kind inst} $members {
+      if {[$inst getName] in $::used} {
+        continue
+      }
       foreach term [$inst getITerms] {
         set net [$term getNet]
         if {[$term isInputSignal] && $net ne $tie_net} {
@@ -105,6 +122,31 @@ proc test_tied {} {
     }
   }
   verdict tied [expr {![llength $problems]}] "[llength $problems] problems [lrange $problems 0 3]"
+}
+
+# every used spare off its tie, with each input on a signal net and its output driving one
+proc test_used {} {
+  set problems {}
+  set tally [dict create]
+  foreach name $::used {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_([0-9]+)_([a-z]+)$} $name -> group kind]} {
+      lappend problems "$name is no spare cell"
+      continue
+    }
+    dict incr tally $kind
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term isInputSignal] && ($net eq "NULL" || [string match spare_*_low [$net getName]])} {
+        lappend problems "$name/[[$term getMTerm] getName] still tied"
+      }
+      if {[$term isOutputSignal] && ($net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2)} {
+        lappend problems "$name/[[$term getMTerm] getName] drives nothing"
+      }
+    }
+  }
+  verdict used [expr {![llength $problems]}] \
+    "[llength $::used] used ([join [lmap {kind count} $tally {list $count $kind}] {, }]), [llength $problems] problems [lrange $problems 0 3]"
 }
 
 proc test_dont_touch {} {
@@ -190,7 +232,18 @@ proc test_placement {} {
   verdict placement [expr {![llength $problems]}] "[llength $problems] problems [lrange $problems 0 2]"
 }
 
-# groups in each quarter of the core against its share of the row area
+proc group_used {members} {
+  dict for {kind inst} $members {
+    if {[$inst getName] in $::used} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# groups that no ECO has touched, in each quarter of the core against its share of the row area
+# After an ECO the used groups stand where the change is, so a quarter may then hold more than
+# its share, but each must keep at least half of it.
 proc test_spread {} {
   set core $::core
   set mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -211,7 +264,12 @@ proc test_spread {} {
   set total [tcl::mathop::+ {*}$areas]
   set counts {0 0 0 0}
   set spares [spares]
+  set intact 0
   dict for {group members} $spares {
+    if {[group_used $members]} {
+      continue
+    }
+    incr intact
     set box [[[dict get $members flop] getBBox] getBox]
     set index [expr {([$box xCenter] >= $mid_x) + 2 * ([$box yCenter] >= $mid_y)}]
     lset counts $index [expr {[lindex $counts $index] + 1}]
@@ -219,16 +277,19 @@ proc test_spread {} {
   set passed 1
   set table {}
   foreach name {south-west south-east north-west north-east} count $counts area $areas {
-    set expected [expr {[dict size $spares] * $area / $total}]
-    if {abs($count - $expected) > 0.25 * $expected + 1} {
+    set expected [expr {$intact * $area / $total}]
+    if {![llength $::used] && abs($count - $expected) > 0.25 * $expected + 1} {
+      set passed 0
+    }
+    if {[llength $::used] && $count < 0.5 * $expected} {
       set passed 0
     }
     lappend table [format "%s %d (%.1f)" $name $count $expected]
   }
-  verdict spread $passed "groups per quarter, expected by row area in brackets: [join $table {, }]"
+  verdict spread $passed "untouched groups per quarter, expected by row area in brackets: [join $table {, }]"
 }
 
-set checks {counts tied dont_touch power chains placement spread}
+set checks {counts tied used dont_touch power chains placement spread}
 foreach check $checks {
   if {![test_$check]} {
     incr failures
@@ -257,6 +318,9 @@ if {[info exists ::env(SPARE_TEST_FAULTS)] && $::env(SPARE_TEST_FAULTS)} {
     on_chain tied \
       {$tie_net setDoNotTouch 0; [$flop findITerm SI] connect $chain_net} \
       {[$flop findITerm SI] connect $tie_net; $tie_net setDoNotTouch 1} \
+    unused used \
+      {lappend used [$nand getName]} \
+      {set used [lrange $used 0 end-1]} \
     listed chains \
       {lappend chained [$flop getName]} \
       {set chained [lrange $chained 0 end-1]} \
