@@ -31,7 +31,7 @@ proc verdict {item clock figure limit passed key detail} {
   if {$listed} {
     append detail ", listed as $key"
   }
-  set row [format "%-12s %-5s %-14s %-12s %10s %8s  %-6s %s" $mode $corner $item $clock $figure $limit $word $detail]
+  set row [format "%-12s %-7s %-14s %-12s %10s %8s  %-6s %s" $mode $corner $item $clock $figure $limit $word $detail]
   puts $row
   lappend rows $row
   if {$word eq "FAIL"} {
@@ -55,7 +55,7 @@ proc stop {message} {
 # inputs
 # Every input is read here, so that a missing or unreadable file stops the run with a failure.
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set libraries {}
 foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
   foreach vt {RVT LVT SLVT} {

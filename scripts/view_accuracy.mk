@@ -7,14 +7,14 @@ FLOW_HOME ?= /opt/orfs/flow
 VIEW_ACCURACY_DIR := $(CURDIR)/build/viewacc
 VIEW_ACCURACY_IN := $(VIEW_ACCURACY_DIR)/in
 VIEW_ACCURACY_PORT_RESULTS ?= $(PORT_RESULTS)
-VIEW_ACCURACY_TOP_RESULTS ?= $(TOP_RESULTS)
+VIEW_ACCURACY_TOP_RESULTS ?= $(TOP_OUT)
 VIEW_ACCURACY_PORT_VIEWS ?= $(PORT_VIEWS)
 VIEW_ACCURACY_GROUPS ?= $(CURDIR)/scripts/view_accuracy_groups.txt
 VIEW_ACCURACY_TOP_VIEWS ?= $(TOP_VIEWS)
 VIEW_ACCURACY_TOP_GROUPS ?= $(CURDIR)/scripts/view_accuracy_top_groups.txt
 VIEW_ACCURACY_TOP_MODES := func_400g func_4x100g scan_shift
 VIEW_ACCURACY_MODES ?= func_400g func_4x100g scan_shift
-VIEW_ACCURACY_CORNERS ?= slow fast
+VIEW_ACCURACY_CORNERS ?= slow typical fast
 VIEW_ACCURACY_THREADS ?= 4
 VIEW_ACCURACY_SOURCE ?= the layouts in build/ohp_port and build/ohp_top
 

@@ -26,7 +26,7 @@ if {![dict size $groups]} {
 
 # inputs
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set libraries {}
 foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
   foreach vt {RVT LVT SLVT} {

@@ -167,7 +167,7 @@ def main():
 
     # slack by group
     lines.append("slack by group")
-    head = "{:<12} {:<6} {:<9} {:>5}  {:>8} {:>8} {:>7} {:<11} {:>5} {:>4}  {:>8} {:>8} {:>7} {:<11} {:>5} {:>4}"
+    head = "{:<12} {:<7} {:<9} {:>5}  {:>8} {:>8} {:>7} {:<11} {:>5} {:>4}  {:>8} {:>8} {:>7} {:<11} {:>5} {:>4}"
     lines.append(head.format("mode", "corner", "group", "pins", "setup", "flat", "diff", "verdict", "opt", "one",
                              "hold", "flat", "diff", "verdict", "opt", "one"))
     for row in rows:
@@ -203,7 +203,7 @@ def main():
 
     # the views' worst pin of each row, flat
     lines.append("worst pins on the views")
-    worst_head = "{:<12} {:<6} {:<9} {:<5} {:>8} {:>8} {:>7}  {}"
+    worst_head = "{:<12} {:<7} {:<9} {:<5} {:>8} {:>8} {:>7}  {}"
     lines.append(worst_head.format("mode", "corner", "group", "check", "views", "flat", "diff", "pin"))
     for row in rows:
         for check in CHECKS:
@@ -216,9 +216,9 @@ def main():
                                                flat_text, difference, pin))
     lines.append("")
 
-    # pin differences by group, both corners together
+    # pin differences by group, all corners together
     lines.append("pin differences by group")
-    spread_head = "{:<12} {:<9} {:<5} {:<5} {:>6}  {:>7} {:<5} {:>7} {:<5} {:>7}"
+    spread_head = "{:<12} {:<9} {:<5} {:<5} {:>6}  {:>7} {:<7} {:>7} {:<7} {:>7}"
     lines.append(spread_head.format("mode", "group", "check", "kind", "pins", "min", "at", "max", "at", "median"))
     spreads = collections.defaultdict(list)
     for mode, corner, group, check, pin, view_entry, flat_entry, difference in pin_rows:
@@ -235,7 +235,7 @@ def main():
 
     # pin differences by mode and corner
     lines.append("pin differences by mode and corner")
-    case_head = "{:<12} {:<6} {:<5} {:>6}  {:>7} {:<36} {:>7} {}"
+    case_head = "{:<12} {:<7} {:<5} {:>6}  {:>7} {:<36} {:>7} {}"
     lines.append(case_head.format("mode", "corner", "kind", "pins", "min", "at", "max", "at"))
     cases = collections.defaultdict(list)
     for mode, corner, group, check, pin, view_entry, flat_entry, difference in pin_rows:
@@ -250,7 +250,7 @@ def main():
     lines.append("")
 
     # largest pin differences
-    pin_head = "{:<12} {:<6} {:<9} {:<5} {:>7} {:>8} {:>8}  {}"
+    pin_head = "{:<12} {:<7} {:<9} {:<5} {:>7} {:>8} {:>8}  {}"
     for kind, count in (("clock", 12), ("bound", 6)):
         lines.append(f"largest pin differences, {kind} paths")
         lines.append(pin_head.format("mode", "corner", "group", "check", "diff", "views", "flat", "pin, flat path"))
@@ -262,24 +262,24 @@ def main():
 
     # pins with a check at one level only
     lines.append("pins timed at one level only")
-    lines.append("{:<12} {:<6} {:<9} {:<5} {:<6} {:<12} {:>5} {:>8}  {}".format(
+    lines.append("{:<12} {:<7} {:<9} {:<5} {:<6} {:<12} {:>5} {:>8}  {}".format(
         "mode", "corner", "group", "check", "level", "pins", "count", "worst", "at"))
     for (mode, corner, group, check, level, pattern), (count, slack, pin) in sorted(one_level.items()):
-        lines.append(f"{mode:<12} {corner:<6} {group:<9} {check:<5} {level:<6} {pattern:<12} {count:>5} {slack:>8.1f}  {pin}")
+        lines.append(f"{mode:<12} {corner:<7} {group:<9} {check:<5} {level:<6} {pattern:<12} {count:>5} {slack:>8.1f}  {pin}")
     lines.append("")
 
     # port budget references
     lines.append(f"port budget references that differ by {REFERENCE_SHIFT:.0f} ps or more")
-    lines.append("{:<12} {:<6} {:<10} {:>8} {:>8} {:>7}  {}".format("mode", "corner", "clock", "views", "flat", "diff",
+    lines.append("{:<12} {:<7} {:<10} {:>8} {:>8} {:>7}  {}".format("mode", "corner", "clock", "views", "flat", "diff",
                                                                    "reference on the views, flat"))
     for mode, corner, clock, view_mean, flat_mean, view_pin, flat_pin in references:
-        lines.append(f"{mode:<12} {corner:<6} {clock:<10} {view_mean:>8.1f} {flat_mean:>8.1f} "
+        lines.append(f"{mode:<12} {corner:<7} {clock:<10} {view_mean:>8.1f} {flat_mean:>8.1f} "
                      f"{view_mean - flat_mean:>+7.1f}  {view_pin}, {flat_pin}")
     lines.append("")
 
     lines.append("sessions")
     for level, mode, corner, seconds in times:
-        lines.append(f"  {level:<6} {mode:<12} {corner:<5} {'-' if seconds is None else f'{seconds:.1f} s'}")
+        lines.append(f"  {level:<6} {mode:<12} {corner:<7} {'-' if seconds is None else f'{seconds:.1f} s'}")
     total = sum(seconds for *_, seconds in times if seconds is not None)
     lines.append(f"  total {total:.1f} s")
     lines.append("")
