@@ -17,7 +17,7 @@ equivalence-final-eco1: $(ECO1_SYNTH)/ohp_top.v top-eco1
 	rm -rf $(EQ_FINAL_DIR)/ohp_top_eco1
 	mkdir -p $(EQ_FINAL_DIR)/ohp_top_eco1/in
 	python3 tools/strip_port.py scan_out < $(TOP_ECO_RESULTS)/6_final.v > $(EQ_FINAL_DIR)/ohp_top_eco1/in/net.v
-	cp -r $(ECO1_SYNTH)/stages $(EQ_FINAL_DIR)/ohp_top_eco1/in/stages
+	cp -r $(SYNTH_DIR)/ohp_top/stages $(EQ_FINAL_DIR)/ohp_top_eco1/in/stages
 	gatesyn ref --top ohp_top $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(SYNTH_BOXES_ohp_top)) \
 		--remove-port scan_out -o $(EQ_FINAL_DIR)/ohp_top_eco1/in/ref.v --findings $(EQ_FINAL_DIR)/ohp_top_eco1/in/findings.txt \
 		$(ECO1_DESIGN_FILES)
