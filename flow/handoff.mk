@@ -16,11 +16,11 @@ HANDOFF_TOLERANCE ?= 0.1
 # sources of each level: routed results, views, and the sign-off's folder with its report, the
 # parasitics that it extracted and its own timing
 HANDOFF_RESULTS_ohp_port ?= $(PORT_RESULTS)
-HANDOFF_RESULTS_ohp_top ?= $(TOP_RESULTS)
+HANDOFF_RESULTS_ohp_top ?= $(TOP_OUT)
 HANDOFF_VIEWS_ohp_port ?= $(PORT_VIEWS)
 HANDOFF_VIEWS_ohp_top ?= $(TOP_VIEWS)
 HANDOFF_SIGNOFF_ohp_port ?= build/signoff/ohp_port
-HANDOFF_SIGNOFF_ohp_top ?= build/signoff/ohp_top
+HANDOFF_SIGNOFF_ohp_top ?= build/signoff/$(TOP_SIGNOFF_NAME)
 HANDOFF_PARASITICS_ohp_port ?= $(HANDOFF_SIGNOFF_ohp_port)/parasitics
 HANDOFF_PARASITICS_ohp_top ?= $(HANDOFF_SIGNOFF_ohp_top)/parasitics
 

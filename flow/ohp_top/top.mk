@@ -36,6 +36,31 @@ top-route: top-grt
 top-final: top-route
 	$(call finish_once,$(TOP_RESULTS),$(TOP_FLOW))
 
+# the top that the views, the checks and the hand-off read: release 1.2's metal-only ECO on the
+# routed top (flow/ohp_top/eco1.mk), or the routed top itself with TOP_RELEASE=1.1
+TOP_RELEASE ?= 1.2
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ohp_top/eco1
+TOP_ECO_FLOW = $(call layout_flow,$(TOP_WORK),$(TOP_ECO_RESULTS),$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_FLOW_SDC),\
+  PORT_VIEWS=$(PORT_VIEWS) PORT_GDS=$(PORT_RESULTS)/6_final.gds FLOW_VARIANT=eco1)
+ifeq ($(TOP_RELEASE),1.1)
+TOP_OUT := $(TOP_RESULTS)
+TOP_OUT_FLOW = $(TOP_FLOW)
+TOP_OUT_TARGET := top-final
+TOP_OUT_STAMP := $(TOP_WORK)/inputs.sha256
+TOP_SIGNOFF_NAME := ohp_top
+TOP_VIEWS := $(TOP_WORK)/abstract
+else
+TOP_OUT := $(TOP_ECO_RESULTS)
+TOP_OUT_FLOW = $(TOP_ECO_FLOW)
+TOP_OUT_TARGET := top-eco1
+TOP_OUT_STAMP := $(TOP_ECO_RESULTS)/finished.sha256
+TOP_SIGNOFF_NAME := ohp_top_eco1
+TOP_VIEWS := $(TOP_WORK)/abstract_eco1
+endif
+
+.PHONY: top-out
+top-out: $(TOP_OUT_TARGET)
+
 # stage timing at one corner, one session for each functional mode
 TOP_PLACED ?= 3_place
 TOP_TIMED ?= $(TOP_PLACED)
@@ -57,17 +82,16 @@ $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 # the top's own abstract and timing views, one corner a session, for the hand-off
 # The mode pins choose the slice and test clocks, which a view cannot follow, so each mode has
 # views of its own, each written from the mode's view constraints.
-TOP_VIEWS := $(TOP_WORK)/abstract
 TOP_VIEW_MODES := func_400g func_4x100g scan_shift
 TOP_VIEW_FILES := $(TOP_VIEWS)/ohp_top.lef \
   $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,slow fast typical,$(TOP_VIEWS)/ohp_top_$(mode)_$(corner).lib))
-$(eval $(call content_stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_WORK)/inputs.sha256 \
+$(eval $(call content_stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_OUT_STAMP) \
   $(foreach mode,$(TOP_VIEW_MODES),constraints/ohp_top_views_$(mode).sdc) flow/common/abstract.tcl))
 
-$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.sha256 | top-final
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/inputs.sha256 | $(TOP_OUT_TARGET)
 	for mode in $(TOP_VIEW_MODES); do \
 	  for corner in slow fast typical; do \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner \
+	    $(TOP_OUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner \
 	      CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_MODE=$$mode \
 	      ABSTRACT_SDC=$(CURDIR)/constraints/ohp_top_views_$$mode.sdc ABSTRACT_DIR=$(TOP_VIEWS) || exit 1; \
 	  done; \
@@ -82,7 +106,7 @@ top-views: $(TOP_VIEW_FILES)
 # ohp_top_closed.lef for the bad case of the keep-out placement. The keep-out is the routed DEF's
 # blockage, and the shapes over it come from the merged GDS, the partitions' included.
 TOP_KEEPOUT_OPEN = mv $(TOP_VIEWS)/ohp_top.lef $(TOP_VIEWS)/ohp_top_closed.lef && \
-  python3 scripts/keepout.py open --floorplan $(TOP_RESULTS)/6_final.def --gds $(TOP_RESULTS)/6_final.gds \
+  python3 scripts/keepout.py open --floorplan $(TOP_OUT)/6_final.def --gds $(TOP_OUT)/6_final.gds \
     --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_VIEWS)/ohp_top_closed.lef $(TOP_VIEWS)/ohp_top.lef \
     > $(TOP_VIEWS)/keepout.txt && cat $(TOP_VIEWS)/keepout.txt
 $(eval $(call content_stamp,$(TOP_VIEWS)/keepout.sha256,scripts/keepout.py))

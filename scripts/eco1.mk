@@ -1,0 +1,62 @@
+# release 1.2: the patched sources, copied into the build folder with eco/eco1's patches applied
+# The committed RTL, bench and descriptions stay those of release 1.1, so that the released top
+# is still rebuilt from them. ECO1_BASE holds the patched bench over release 1.1's RTL.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_BASE := $(ECO1)/base
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh models/*.v designs/*.json))
+$(eval $(call content_stamp,$(ECO1)/inputs.sha256,$(ECO1_PATCHES) $(ECO1_COPIED)))
+
+# $(call eco1_copy,FOLDER,PATCHES)
+define eco1_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(ECO1_COPIED) $(1)/
+	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+endef
+
+$(ECO1_SRC)/copied: $(ECO1)/inputs.sha256
+	$(call eco1_copy,$(ECO1_SRC),$(ECO1_PATCHES))
+	touch $@
+
+$(ECO1_BASE)/copied: $(ECO1)/inputs.sha256
+	$(call eco1_copy,$(ECO1_BASE),$(filter-out %/rtl.patch,$(ECO1_PATCHES)))
+	touch $@
+
+# the patched design's description for sign-off, its files named from the project's root
+$(ECO1)/ohp_top.json: $(ECO1_SRC)/copied
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO1_SRC)/designs/ohp_top.json $(ECO1_SRC) $@
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_SRC)/copied $(ECO1_BASE)/copied $(ECO1)/ohp_top.json
+
+# every run of the bench on the patched sources
+ECO1_BENCH := $(ECO1)/bench
+
+.PHONY: eco1-bench
+eco1-bench: $(ECO1_SRC)/copied
+	BUILD_DIR=$(ECO1_BENCH) sh $(ECO1_SRC)/tb/run_bench.sh
+
+# mode_change ends with the lock losses and resets of release 1.2's check. On release 1.1's RTL
+# it must fail on the check of request and acknowledge against locked, and the target fails on a
+# pass, on a failed build or on other mismatches only.
+# ECO1_CATCH=build/eco1/src runs it on the patched RTL, where the target must fail.
+ECO1_CATCH := $(ECO1_BASE)
+ECO1_CATCH_BENCH = $(ECO1)/bench_$(notdir $(ECO1_CATCH))
+ECO1_CATCH_RUN := mode_change
+
+.PHONY: eco1-bench-base
+eco1-bench-base: $(ECO1_CATCH)/copied
+	@mkdir -p $(ECO1_CATCH_BENCH)
+	@rm -f $(ECO1_CATCH_BENCH)/$(ECO1_CATCH_RUN).log
+	@BUILD_DIR=$(ECO1_CATCH_BENCH) sh $(ECO1_CATCH)/tb/run_bench.sh $(ECO1_CATCH_RUN); \
+	log=$(ECO1_CATCH_BENCH)/$(ECO1_CATCH_RUN).log; \
+	if [ ! -s $$log ]; then echo "eco1-bench-base: $(ECO1_CATCH_RUN) did not run on $(ECO1_CATCH)"; exit 1; fi; \
+	if ! grep -q '^BENCH FAIL' $$log; then echo "eco1-bench-base: $(ECO1_CATCH_RUN) passes on $(ECO1_CATCH)"; exit 1; fi; \
+	if ! grep -q 'MISMATCH slice [0-9]* txs request . acknowledge . while txs locked 0' $$log; then \
+	  echo "eco1-bench-base: $(ECO1_CATCH_RUN) fails on $(ECO1_CATCH) but not on request and acknowledge"; exit 1; fi; \
+	echo "eco1-bench-base: $(ECO1_CATCH_RUN) fails on $(ECO1_CATCH) as it must"
