@@ -2,11 +2,12 @@
 # The ECO starts from release 1.1's routed database and its extracted parasitics, writes the
 # filler step's database of its own variant, and the flow's final report and GDS steps finish it.
 ECO1_INPUTS := flow/eco1/eco1.tcl flow/eco1/gating.txt constraints/ohp_top_func_400g.sdc
-$(eval $(call content_stamp,$(TOP_ECO_RESULTS)/inputs.sha256,$(ECO1_INPUTS)))
+# The stamp stands beside the top's results, which a new layout of the base top clears.
+$(eval $(call content_stamp,$(TOP_WORK)/eco1_inputs.sha256,$(ECO1_INPUTS)))
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/inputs.sha256 $(TOP_RESULTS)/finished.sha256
-	rm -rf $(TOP_WORK)/logs/asap7/ohp_top/eco1 $(TOP_WORK)/reports/asap7/ohp_top/eco1
-	find $(TOP_ECO_RESULTS) -mindepth 1 -not -name inputs.sha256 -delete
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_WORK)/eco1_inputs.sha256 $(TOP_RESULTS)/finished.sha256
+	rm -rf $(TOP_WORK)/logs/asap7/ohp_top/eco1 $(TOP_WORK)/reports/asap7/ohp_top/eco1 $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco1/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
 	  ECO_START=$(TOP_RESULTS)/6_final.odb ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_SDC=$(CURDIR)/constraints/ohp_top_func_400g.sdc CORNERS=slow ECO_FORMS=$(CURDIR)/flow/eco1/gating.txt
