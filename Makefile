@@ -38,7 +38,6 @@ top-check: $(TOP_RESULTS)/$(TOP_PLACED).def
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan_top \
 	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	python3 scripts/check_slvt.py $<
-	$(if $(filter 1.1,$(TOP_RELEASE)),,$(MAKE) top-check-eco1)
 
 # the ECO's routed top against the same targets, the keep-out's wiring among them
 .PHONY: top-check-eco1
@@ -66,11 +65,11 @@ spare-check: $(PORT_RESULTS)/$(PORT_PLACED).odb $(TOP_SPARE_DB)
 	  SPARE_TEST_DB=$(TOP_SPARE_DB) SPARE_TEST_CHAINS=$(TOP_OUT)/scan_chains.txt SPARE_TEST_USED=$(TOP_SPARE_USED) \
 	  SPARE_TEST_FAULTS=1
 
-checks: port-check top-check spare-check
+checks: port-check top-check spare-check $(if $(filter 1.1,$(TOP_RELEASE)),,top-check-eco1)
 
 $(PORT_RESULTS)/$(PORT_PLACED).odb: port-place
 $(TOP_RESULTS)/$(TOP_PLACED).odb: top-place
-$(TOP_ECO_RESULTS)/6_final.odb: top-eco1
+$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.def: top-eco1
 
 # the routed databases against the flow's own gate: constraints, macros, supplies, routing and
 # slack, in the flow's own constraints and in each mode, one session each
@@ -148,7 +147,7 @@ own-checks: checks port-flow-check top-flow-check own-simulations own-timing vie
   keepout-place keepout-place-bad clock-checks $(if $(filter 1.1,$(TOP_RELEASE)),,equivalence-final-eco1)
 
 # SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending; the
-# top is release 1.2's ECO, and TOP_RELEASE=1.1 (make signoff-1.1) signs off release 1.1's top
+# top is release 1.1's, and TOP_RELEASE=1.2 (make signoff-1.2) signs off release 1.2's ECO top
 SIGNOFF_ARGS ?=
 TOP_SIGNOFF_INPUTS := $(if $(filter 1.1,$(TOP_RELEASE)),,eco1-source eco1-synth)
 signoff: port-views top-views top-out $(TOP_SIGNOFF_INPUTS)
@@ -159,9 +158,12 @@ signoff: port-views top-views top-out $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) ir-sum || status=1; \
 	exit $$status
 
-.PHONY: signoff-1.1
+.PHONY: signoff-1.1 signoff-1.2
 signoff-1.1:
 	$(MAKE) signoff TOP_RELEASE=1.1
+
+signoff-1.2:
+	$(MAKE) signoff TOP_RELEASE=1.2
 
 # the project's own simulations on the routed netlists: scan shift through every chain and the
 # four-state run after reset, the shift with discarded captures held at X, each with its bad inputs
@@ -187,7 +189,7 @@ clock-checks: clock-phase-checks
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
 # top's layout, each layout at its own pinned thread count.
-CI_GATE := port-views top-final top-out own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check eco1-bench-check clock-phase-checks
+CI_GATE := port-views top-final top-out top-eco1 own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check eco1-bench-check clock-phase-checks
 .PHONY: ci-gate
 ci-gate: $(CI_GATE)
 

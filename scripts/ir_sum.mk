@@ -1,4 +1,4 @@
-IR_SUM_TOP ?= build/signoff/ohp_top
+IR_SUM_TOP ?= build/signoff/$(TOP_SIGNOFF_NAME)
 IR_SUM_PORT ?= build/signoff/ohp_port
 IR_SUM_CASES := build/ir_sum_cases
 
