@@ -37,3 +37,22 @@ ohp_top,setup_slack_ns,0.017025
 ohp_top,synth_cells,32429
 ohp_top,timed_endpoints,75543
 ohp_top,wire_length_um,600977
+ohp_top_eco1,bench_cycles,9971
+ohp_top_eco1,bench_data_blocks_offered,36706
+ohp_top_eco1,bench_latency_max_ns,6.332
+ohp_top_eco1,bench_management_blocks,2319
+ohp_top_eco1,bench_overhead_blocks_offered,672
+ohp_top_eco1,bench_throughput_gbps,1600
+ohp_top_eco1,cell_area_um2,8198.14
+ohp_top_eco1,core_area_um2,86288.4
+ohp_top_eco1,die_area_um2,87646.7
+ohp_top_eco1,excepted_endpoints,1802
+ohp_top_eco1,exceptions,56
+ohp_top_eco1,hold_slack_ns,0.007247
+ohp_top_eco1,max_delays_ns,0.625
+ohp_top_eco1,period_ns,0.63993
+ohp_top_eco1,power_mw,308.125
+ohp_top_eco1,setup_slack_ns,0.014869
+ohp_top_eco1,synth_cells,32441
+ohp_top_eco1,timed_endpoints,75543
+ohp_top_eco1,wire_length_um,602317
