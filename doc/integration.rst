@@ -11,6 +11,15 @@ ASAP7 and routes on M1 to M7. Its function, ports and registers are defined in
 *Tofana-OHP specification* and *Tofana-OHP ports and registers*. These notes give
 what the chip must provide and what it may rely on at the block's boundary.
 
+These notes describe release 1.1, the current release. Release 1.2, not yet released, is to
+change one function at the boundary. ``txs_p{P}_l{L}_request`` and
+``txs_p{P}_l{L}_acknowledge`` will read 0 in every core cycle in which the same lane's
+``txs_p{P}_l{L}_locked`` reads 0, and otherwise carry CR and CA as before. In release 1.1 they
+keep CR and CA across a lock loss until a port reset. The change is to be a metal-only ECO of
+release 1.1's top, so the outline, pins, keep-out, placement, clock tree and base layers stay
+those of release 1.1, and the partition stays release 1.1's, with the same GDS and views. Its
+first ECO top failed sign-off (runs/023) and was not handed off.
+
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
 runs/010 and, rebuilt to the same GDS files, to the release run of runs/011,
@@ -775,7 +784,10 @@ groups are spread over the rows is described under "Spare cells" in
 
 The gates, the tie cells and the tie nets are marked dont_touch, and the flops
 are not. A metal-only change must clear dont_touch on the spare cell and on its
-tie net before it reconnects a pin. The block's equivalence with its RTL is
+tie net before it reconnects a pin. The first ECO top of release 1.2 used 18 of
+the top's spare cells (6 NAND2, 6 INVx1 and 6 BUFx2 in 8 groups, listed in the
+ECO's ``eco1_spares.txt``), all in the channel between the partition column and
+the SRAM column, and left 102 groups untouched (runs/022, runs/023). The block's equivalence with its RTL is
 proved with ``scan_en`` held at 0 and registers matched freely, and the spare
 flops are then registers that no output sees.
 
@@ -870,8 +882,10 @@ of the partitions pass through the partition's views (SS and FF, runs/020; the
 layout of runs/016 read -1.3 to +1.0 ps and -6.8 to +5.7 ps). A
 single view with the mode pins free was up to 54.0 ps pessimistic at the lane
 inputs and up to 14.0 ps optimistic at the chain outputs in shift (runs/016).
-The TT views are written in the same way but not compared, since flat timing
-runs at SS and FF only. Each port's figures are in *Tofana-OHP timing view
+The TT views are written in the same way. This table compares them at SS and FF
+only; flat timing at TT was first run on the ECO top of release 1.2, whose TT
+views agreed within -0.5 to +0.1 ps in the functional modes and -0.2 to +3.3 ps
+in shift (runs/023). Each port's figures are in *Tofana-OHP timing view
 accuracy*, section "Views of the top".
 
 The committed constraints count each port budget from the port register

@@ -9,6 +9,51 @@ the hand-off views are used and what the hand-off leaves open are given in
 *Tofana-OHP integration notes*.
 
 
+Release 1.2 (not released)
+==========================
+
+Release 1.2 is to change one function at the top's pins: ``txs_p{P}_l{L}_request`` and
+``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle in which the lane's ``locked`` reads 0.
+It is built as a metal-only ECO of release 1.1's routed top from its spare cells, with the
+partition of release 1.1 (see "The release 1.2 change" in *Tofana-OHP specification*).
+
+Its release run (record 023, ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+0dcaa8a) failed, and nothing of release 1.2 was handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Entry
+     - Value
+   * - sign-off verdict, ``ohp_port``
+     - ``SIGNOFF PASS ohp_port: 28 passed`` (record 023)
+   * - sign-off verdict, ECO top
+     - ``SIGNOFF FAIL ohp_top_eco1 (not signed off): 28 passed; failed: equiv, rtl,
+       record`` (record 023). The ECO also gates the group alignment's 16 request
+       registers, whose gate the output stage shares.
+   * - cells added, removed, resized, moved
+     - 0, 0, 0 and 0 (record 023)
+   * - nets rerouted
+     - 958, against the bound of 1,080 (record 023)
+   * - spare cells used
+     - 18 (6 NAND2, 6 INVx1, 6 BUFx2) in 8 groups (records 022 and 023)
+   * - own checks
+     - flat timing misses hold in shift at SS by 13.3 ps, and the ECO netlist's
+       own equivalence run is undecided; the rest pass (record 023)
+   * - summed IR drop
+     - 0.89% on VDD and 1.31% on VSS, run by hand after the release run (record 023)
+   * - SHA-256 of the ECO top's GDS
+     - ``1a450768cb8d02268d6ffc3a9ee5ddb6f0c77668901f2a96a20d1cad211766c5`` (record 023)
+   * - SHA-256 of the partition's GDS
+     - ``f5e78790728256b6dfcda0291656ce0b08c7ed2255d2f866b55ed7e85eaece40`` (release 1.1)
+   * - hand-off bundle and manifest
+     - not written
+
+Release 1.1 stays the current release, and every target builds it unless ``TOP_RELEASE=1.2``
+is given.
+
+
 Release 1.1
 ===========
 
@@ -38,37 +83,44 @@ Changes from release 1.0
        views are compared with flat timing in ``doc/timing_views.rst``.
    * - Every path of each slice clock tree carries a pair of inverters, at both
        levels (record 012).
-     - The trees widened the high phase by up to 38 ps at SS, so the top's lane
-       registers saw 281.1 ps and the partitions' slice registers 291.9 ps, below
+     - The trees widened the high phase at SS, so the top's lane registers saw
+       281.1 ps and the partitions' slice registers 291.9 ps (record 012), below
        the specification's 300 ps. ``make slice-clock-phase`` now judges every
-       register clock pin behind the muxes and reads 308.5 ps at the top's lane
-       registers and 304.4 ps in the partitions at SS (314.8 and 314.0 ps at FF).
+       register clock pin behind the muxes and reads 307.4 ps at the top's lane
+       registers and 302.7 ps in the partitions at SS, 315.0 and 313.6 ps at FF
+       (release run, record 020).
    * - Partial blockages over the east pin fields, 85% of the tracks on M6 and
        M7 at global routing, and 50 rip-up rounds (record 013).
-     - The top went to detailed routing with 2,263 tracks of overflow. The
-       release layout goes with 11 (see "Open items" in *Tofana-OHP
-       integration notes*); a sparser SRAM grid on M6 was tried and did not
-       clear them (record 019).
+     - The top went to detailed routing with 2,263 tracks of overflow (record
+       013). The release layout goes with 11 (record 020, see "Open items" in
+       *Tofana-OHP integration notes*); a sparser SRAM grid on M6 was tried and
+       did not clear them (record 019).
    * - One more M7 strap pair over the middle of the partition column
        (record 019).
      - The partitions' power rose with the inverter pairs, and the top's VDD
        drop, taken where each partition's current enters the middle of its M6
-       pins, read 1.063% against the 1% limit in the first release run. It
-       reads 0.68% now, and the worst point has moved to the top's own cells in
-       the west strip.
+       pins, read 1.063% against the 1% limit in the first release run (record
+       018). It reads 0.68% in the release run (record 020), and the worst point
+       has moved to the top's own cells in the west strip.
    * - A post-tree step of the top balances each slice root's lane registers
        against the partition again after the inverter pairs, by taking a level
        of buffers out of the lane branch (record 019).
      - The pairs had put the lane registers of ``rxl_p3_l2`` 28.4 ps after
-       their clock's mean in flat timing (limit 25 ps). The largest deviation
-       of any lane register is now 14.2 ps in 4x100G and 21.1 ps in 400G.
+       their clock's mean in flat timing (limit 25 ps, record 017). The largest
+       deviation of any lane register is now 14.2 ps in 4x100G and 21.1 ps in
+       400G (record 020).
    * - The routed-layout repair holds the top's chain outputs, the ring inputs
        and ``mgt_tready`` 17 ps beyond its margin in shift, and bounds
        ``core_rst_n`` into the partitions at 475 ps (records 014, 017, 018).
      - Hold at these ports rested on which register a timer picks as the port
        budgets' reference, and the candidate of this release missed hold at the
-       ring inputs by 2.2 ps in sign-off. The partition's view hid 143 ps of the
-       reset path from the top, which flat timing read at -20.6 ps.
+       ring inputs by 2.2 ps in sign-off (record 018). The partition's view hid
+       143.5 ps of the reset path from the top, which flat timing read at
+       -20.6 ps (record 017).
+
+The row of the slice clock inverter pairs gave record 018's figures (308.5 and 304.4 ps at
+SS, 314.8 and 314.0 ps at FF) and named no run when release 1.1 was released. It was corrected
+at release 1.2 to the release run's figures, and every figure of this table now names its run.
 
 Contents
 --------
@@ -104,20 +156,21 @@ Release record
      - ``SIGNOFF PASS ohp_top: 30 passed; not applicable: frozen, antenna,
        rebuilt, faults`` (``signoff run --release``, commit 18fa7b6)
    * - own checks
-     - all pass on the pair (``make -k own-checks``, run by ``make signoff``)
+     - all pass on the pair (``make -k own-checks``, run by ``make signoff``,
+       record 020)
    * - summed IR drop (``make ir-sum``)
-     - PASS, 0.89% on VDD and 1.31% on VSS (limit 2%)
+     - PASS, 0.89% on VDD and 1.31% on VSS (limit 2%, record 020)
    * - bundle check (``make check-handoff``)
      - ``check_handoff: PASS`` (46 files, the GDS files the judged ones, the
        keep-out items and the nine views of the top), in the clean checkout of
        the release commit; the 17 damaged copies of ``make check-handoff-bad`` and the two of
-       ``make handoff-sdc-bad`` each fail on their own item
+       ``make handoff-sdc-bad`` each fail on their own item (record 020)
    * - SHA-256 of ``MANIFEST.sha256``
-     - ``e7072f17045d7ff5916c7374b5952cf17b55c41283135e11eb445c314b914c3e``
+     - ``e7072f17045d7ff5916c7374b5952cf17b55c41283135e11eb445c314b914c3e`` (record 020)
    * - SHA-256 of the top's GDS
-     - ``6d8b2407aafbdf362317199fffe56fb45333d099de8ec4cbaf6b036d1af6bff1``
+     - ``6d8b2407aafbdf362317199fffe56fb45333d099de8ec4cbaf6b036d1af6bff1`` (record 020)
    * - SHA-256 of the partition's GDS
-     - ``f5e78790728256b6dfcda0291656ce0b08c7ed2255d2f866b55ed7e85eaece40``
+     - ``f5e78790728256b6dfcda0291656ce0b08c7ed2255d2f866b55ed7e85eaece40`` (records 018 and 020)
    * - rows of the pending list
      - none
    * - ``make signoff`` from a clean checkout

@@ -499,7 +499,14 @@ Output stage
 ------------
 
 The ``fab_*`` and ``txs_*`` outputs of the partitions are registered once more
-at the top beside the east and north edges. The ``mgt_*`` outputs leave from a two-entry
+at the top beside the east and north edges. From release 1.2, ``request`` and
+``acknowledge`` of each lane are gated with its ``locked`` in front of these
+registers, so both read 0 at the pins in every core cycle in which ``locked``
+reads 0 there. The group alignment keeps reading the partitions' ungated bits.
+The slice keeps CR and CA across a lock loss, and ``SLICE_STATUS`` still shows
+them. Release 1.1 and earlier have no gate, and the pins keep CR and CA across a
+lock loss until a port reset.
+The ``mgt_*`` outputs leave from a two-entry
 register slice (output register and skid entry) at the end of the readout, and
 ``mgt_tready`` drives only its control flops and its output select. The top's fabric outputs carry data blocks only. Management words leave the partition
 with ``valid`` low and go to the management buffer.
@@ -1101,6 +1108,59 @@ chain, and must catch seven planted faults.
      - 110
      - 660
 
+The release 1.2 change
+----------------------
+
+Release 1.2 gates ``request`` and ``acknowledge`` in the output stage (see "Output stage") as a
+metal-only change of release 1.1's routed top. The committed RTL, bench and layout scripts stay
+those of release 1.1, and ``eco/eco1`` holds the RTL and bench changes as patches, which
+``make eco1-source`` applies to a copy in the build folder. ``flow/eco1/eco1.tcl`` reads the
+routed top and its extracted parasitics, rewires spare cells, reroutes the touched nets
+incrementally, and writes the database of the flow variant ``eco1``, which the flow's final
+report and GDS steps finish. No cell is added, removed, moved or resized, and the keep-out stays
+clear below M5.
+
+Synthesis of the patched RTL gives each lane X = AND2(not reset, locked), the gate of its locked
+register, and D = AND2(X, bit) for its request and acknowledge registers, where release 1.1
+has D = AND2(not reset, bit). Each bit takes one of three equal forms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Form
+     - Patch
+     - Bits
+     - Spares
+   * - reset
+     - the bit's gate reads X in place of the reset, X carried through spare buffers at most
+       100 um apart, X itself taking at most 50 um of new wire
+     - 26
+     - 3 BUFx2
+   * - local
+     - a spare NAND2 and inverter beside the bit's gate make X again from the gate's own reset
+       net and the locked net, which spare buffers carry there
+     - 3
+     - 3 NAND2, 3 INVx1, 3 BUFx2
+   * - bit
+     - the bit is cut where it runs beside its lane's locked net, and a spare NAND2 and
+       inverter put AND2(bit, locked) into the cut
+     - 3
+     - 3 NAND2, 3 INVx1
+
+X reads the far end of the reset tree and stands up to 200 um from the bits' gates, so for six
+bits the reset form arrived too late. ``flow/eco1/gating.txt`` names those bits with the form
+that met timing in the trial runs (runs/022). The local form suits a lane whose gates have a
+free pair near them; the bit form adds a NAND2 and an inverter to the bit's own path, about
+60 to 80 ps at SS, and serves bits with more than 100 ps to spare. The ECO uses 18 spare cells
+in 8 groups, every one in the channel between the partition column and the SRAM column, and
+``make spare-check`` judges them as used and the 102 untouched groups for their spread.
+
+Release 1.1's synthesis drives each lane's request register and the group alignment's
+``request_q`` of that lane from one gate, so every form above also gates the group
+alignment's request. Sign-off's equivalence checks found it (runs/023), and the request bits
+need a form that leaves that gate as it is.
+
 
 Timing budgets
 ==============
@@ -1393,7 +1453,11 @@ most 12 runs that take under 40 s together.
    * - ``ppm``
      - 4x100G mode with lane clocks at +100 and −100 ppm and RXP asynchronous
    * - ``mode_change``
-     - a port changes mode under port reset while the others run
+     - a port changes mode under port reset while the others run; then all
+       ports restart, 0 and 1 in 4x100G and 2 and 3 in 400G, with CR and CA set
+       on every lane, frame lock and multiframe lock lost and regained twice,
+       a core reset and a port reset, and ``request`` and ``acknowledge``
+       checked against ``locked`` at the pins in every cycle
    * - ``crc_lock``
      - corrupted overhead, missing overhead blocks, relock, counters, a
        corrupted C in a failed frame

@@ -278,3 +278,39 @@ Area is the cell area without macros, in um2.
      - 11
      - 0
      - 8,198
+   * - 021
+     - ``ohp_top``
+     - testbench, release 1.2's test on release 1.1's RTL (fails) and on the patched RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 022
+     - ``ohp_top``
+     - ECO trial runs 1 to 9 on release 1.1's routed top, run 7 kept
+     - +4.7 (changed registers)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8,198
+   * - 023
+     - ``ohp_port``
+     - release 1.2's release run, clean checkout, ``make signoff``
+     - +4.4
+     - 0
+     - +6.9 (shift, FF)
+     - 1
+     - 0
+     - 5,418
+   * - 023
+     - ``ohp_top`` (ECO)
+     - release 1.2's release run, sign-off fails ``equiv`` and ``rtl``
+     - +14.9
+     - 0
+     - +7.2 (shift, FF)
+     - 11 (release 1.1's layout)
+     - 0
+     - 8,198

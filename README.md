@@ -23,6 +23,14 @@ after the slice clock pairs. The project's own checks pass on the release pair. 
 frozen (see below). The release records and the hand-off bundle are in `doc/release.rst` and
 `doc/integration.rst`; release 1.0 (record 011) can still be rebuilt from its commit.
 
+Release 1.2 is not released. It is to clear `txs_p{P}_l{L}_request` and `_acknowledge` while
+the lane's `locked` reads 0, as a metal-only ECO of release 1.1's routed top built from its
+spare cells (`eco/eco1`, `flow/eco1`). Its release run (record 023) failed: the ECO top passes
+timing, the frozen items and its goals (0 cells changed, 958 nets rerouted), but sign-off's
+`equiv` and `rtl` checks fail, because the ECO also gates the group alignment's 16 request
+registers, which share their gate with the output stage. Every target builds release 1.1 unless
+`TOP_RELEASE=1.2` is given.
+
 ## Targets and results
 
 Figures come from the sign-off runs and the project's own scripts named in the record of the
@@ -77,12 +85,35 @@ the keep-out open in the top's abstract and its check (`make handoff`, see `doc/
 keep-out placement, the timing views of every mode with their accuracy table
 (`doc/timing_views.rst`) and the integration notes (`doc/integration.rst`).
 
-What is open: `signoff/pending` is empty. Global routing of the top hands 11 tracks of overflow to
+What is open: `signoff/pending` is empty. Release 1.2 is open (record 023, see below). Global routing of the top hands 11 tracks of overflow to
 the detailed router, on M6 at the pin edge of SRAM column 0 beside P2; pin field blockages and
 layer limits, regions for the SRAM writers and the group logic, and a sparser SRAM grid on M6 were
 tried (records 013 and 019), and what is left is the pin access of that SRAM column itself. The
 detailed router ends with no violation. Other limits of the hand-off: the SRAM has no layout and
 the partitions' views carry no power.
+
+## Release 1.2 (not released)
+
+The figures below come from the release run of record 023 on the ECO top (GDS `1a450768…`)
+and the partition of release 1.1 (GDS `f5e78790…`).
+
+| Item | Required | Measured | Source |
+|---|---|---|---|
+| Sign-off of the ECO top | SIGNOFF PASS | **fails**: `equiv` and `rtl` (16 registers `u_group_align.request_q[*]` differ from the patched RTL), and `record` in that run; 28 passed | runs/023 |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 passed | runs/023 |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `frozen` and `goals`, runs/023 |
+| Nets rerouted | at most 1,080 (60 touched nets, each moving up to 17 others in the trial runs) | 958 | sign-off `goals`, runs/022, runs/023 |
+| Spare cells used | spares only | 18 (6 NAND2, 6 INVx1, 6 BUFx2) in 8 groups, the other 102 groups spread | `make spare-check TOP_RELEASE=1.2`, runs/023 |
+| Setup, SS, every mode | slack not negative | +14.9 ps functional, +48.4 ps shift | sign-off, runs/023 |
+| Hold, SS, TT and FF, every mode | slack not negative | +7.2 ps (shift, FF), +7.6 ps functional (4x100G, FF) | sign-off, runs/023 |
+| Flat timing | slack not negative | **misses** hold in shift at SS at 9 outputs, -13.3 ps (`fab_p0_l3_block[55]`), since the reference register of `scan` moved to a lane register 44 ps later in flat timing than in the top's own reading; every other mode and corner passes, setup +4.7 ps SS | `make flat-timing TOP_RELEASE=1.2`, runs/023 |
+| Equivalence of the ECO netlist, own run | proved | **undecided**, with neither a proof nor a counterexample | `make equivalence-final-eco1`, runs/023 |
+| Test of the change | fails on release 1.1, passes on the patch | 212,657 mismatches on release 1.1's RTL; 12 of 12 runs pass on the patched RTL, and sign-off's gate simulation passes on the ECO netlist | `make eco1-bench-base`, `make eco1-bench`, runs/021, runs/023 |
+| View accuracy at TT | a row for every mode | the ECO top's views within -0.5 to +0.1 ps functional and -0.2 to +3.3 ps in shift; not yet in `doc/timing_views.rst` | runs/023 |
+
+Weaknesses found: the testbench passes on a netlist whose group alignment reads gated requests,
+so no run of it observes the group alignment's request registers through a lock loss. The hand-off
+bundle of 1.2 has not been written.
 
 ## RTL freeze
 
@@ -111,6 +142,12 @@ make top-congestion-map # the top's global-route overflow map (doc/images/ohp_to
 make signoff           # every level to GDS, the own checks, both sign-offs and the summed IR drop
 make signoff SIGNOFF_ARGS=--release   # the same as the release run (signoff/pending must be empty)
 make scan-shift-x      # scan shift with every synchronizer first stage and scan flop data input at X
+make signoff-1.1       # make signoff on release 1.1's top (the default)
+make signoff-1.2       # make signoff on release 1.2's ECO top, with the partition of release 1.1
+make eco1-bench        # the testbench with release 1.2's patches, applied to a copy in build/eco1
+make eco1-bench-base   # the new test on release 1.1's RTL, which must fail
+make top-eco1          # the metal-only ECO on release 1.1's routed top
+make top-eco1-paths    # setup and hold at the changed registers before and after the ECO
 make ci                # what continuous integration runs (.ci/run); this is the test command
 ```
 
@@ -130,6 +167,7 @@ stand alone.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | the project's model of the `fakeram_256x64` SRAM |
+| `eco/` | release 1.2's changes to the RTL, the reference model and the testbench, as patches |
 | `tb/` | reference model, top-level testbench, clock mux simulation, scan shift, four-state and lane latency benches |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout settings and hook scripts by level |
