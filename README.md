@@ -97,6 +97,11 @@ the partitions' views carry no power.
 The figures below come from the release run of record 023 on the ECO top (GDS `1a450768…`)
 and the partition of release 1.1 (GDS `f5e78790…`).
 
+<img src="doc/images/ohp_top_eco1.png" alt="ECO top: the 8 spare groups used by the ECO circled in the channel between the partition column and the SRAM column" width="300">
+
+The picture (made by `make doc-images` from the ECO top of record 023) circles the eight spare
+groups that the ECO wires, all in the channel beside the output stage.
+
 | Item | Required | Measured | Source |
 |---|---|---|---|
 | Sign-off of the ECO top | SIGNOFF PASS | **fails**: `equiv` and `rtl` (16 registers `u_group_align.request_q[*]` differ from the patched RTL), and `record` in that run; 28 passed | runs/023 |
