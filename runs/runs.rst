@@ -314,3 +314,12 @@ Area is the cell area without macros, in um2.
      - 11 (release 1.1's layout)
      - 0
      - 8,198
+   * - 024
+     - ``ohp_top`` (ECO)
+     - trial, branch form for the shared request gates, sign-off subset
+     - -27.9
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8,198

@@ -116,6 +116,9 @@ groups that the ECO wires, all in the channel beside the output stage.
 | Test of the change | fails on release 1.1, passes on the patch | 212,657 mismatches on release 1.1's RTL; 12 of 12 runs pass on the patched RTL, and sign-off's gate simulation passes on the ECO netlist | `make eco1-bench-base`, `make eco1-bench`, runs/021, runs/023 |
 | View accuracy at TT | a row for every mode | the ECO top's views within -0.5 to +0.1 ps functional and -0.2 to +3.3 ps in shift; not yet in `doc/timing_views.rst` | runs/023 |
 
+A trial that gates the shared request bits on a branch of their own (record 024) passes
+sign-off's `equiv`, `rtl` and `frozen` and misses setup at SS by 27.9 ps at `p1_l2_acknowledge`.
+
 Weaknesses found: the testbench passes on a netlist whose group alignment reads gated requests,
 so no run of it observes the group alignment's request registers through a lock loss. The hand-off
 bundle of 1.2 has not been written.
