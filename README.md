@@ -94,8 +94,8 @@ the partitions' views carry no power.
 
 ## Release 1.2 (not released)
 
-The figures below come from the release run of record 023 on the ECO top (GDS `1a450768…`)
-and the partition of release 1.1 (GDS `f5e78790…`).
+The figures below come from the release run of record 023, made in a clean checkout of commit
+0dcaa8a, on the ECO top (GDS `1a450768…`) and the partition of release 1.1 (GDS `f5e78790…`).
 
 <img src="doc/images/ohp_top_eco1.png" alt="ECO top: the 8 spare groups used by the ECO circled in the channel between the partition column and the SRAM column" width="300">
 
@@ -117,7 +117,8 @@ groups that the ECO wires, all in the channel beside the output stage.
 | View accuracy at TT | a row for every mode | the ECO top's views within -0.5 to +0.1 ps functional and -0.2 to +3.3 ps in shift; not yet in `doc/timing_views.rst` | runs/023 |
 
 A trial that gates the shared request bits on a branch of their own (record 024) passes
-sign-off's `equiv`, `rtl` and `frozen` and misses setup at SS by 27.9 ps at `p1_l2_acknowledge`.
+sign-off's `equiv`, `rtl` and `frozen` and misses setup at SS by 27.9 ps at `p1_l2_acknowledge`
+(run by hand on record 023's layouts with a script that is not committed).
 
 Weaknesses found: the testbench passes on a netlist whose group alignment reads gated requests,
 so no run of it observes the group alignment's request registers through a lock loss. The hand-off
