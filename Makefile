@@ -189,7 +189,7 @@ clock-checks: clock-phase-checks
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
 # top's layout, each layout at its own pinned thread count.
-CI_GATE := port-views top-final top-out top-eco1 own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check eco1-bench-check clock-phase-checks
+CI_GATE := port-views top-final top-out top-eco1 own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check eco1-bench-check eco1-bench-shared clock-phase-checks
 .PHONY: ci-gate
 ci-gate: $(CI_GATE)
 

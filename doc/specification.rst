@@ -1462,7 +1462,11 @@ most 12 runs that take under 40 s together.
      - corrupted overhead, missing overhead blocks, relock, counters, a
        corrupted C in a failed frame
    * - ``group``
-     - agreeing and disagreeing calendar switches in a group, a relocking member
+     - agreeing and disagreeing calendar switches in a group, a relocking member;
+       then groups of a 4x100G and a 400G member with CR = 1 on calendar B, one
+       member at a time losing frame or multiframe lock and regaining it, arm in
+       ``SLICE_STATUS`` read after each of the 24 losses, and every group
+       switching back to calendar A
    * - ``management``
      - 600 blocks to one instance with random ``mgt_tready``, a data block
        starting with 0x87 before a real terminate, a full buffer

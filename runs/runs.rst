@@ -323,3 +323,12 @@ Area is the cell area without macros, in um2.
      - n/a
      - 0
      - 8,198
+   * - 025
+     - ``ohp_top``
+     - testbench, the group run through lock losses on the patched RTL (passes) and with the group alignment's request gated (fails)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -60,3 +60,34 @@ eco1-bench-base: $(ECO1_CATCH)/copied
 	if ! grep -q 'MISMATCH slice [0-9]* txs request . acknowledge . while txs locked 0' $$log; then \
 	  echo "eco1-bench-base: $(ECO1_CATCH_RUN) fails on $(ECO1_CATCH) but not on request and acknowledge"; exit 1; fi; \
 	echo "eco1-bench-base: $(ECO1_CATCH_RUN) fails on $(ECO1_CATCH) as it must"
+
+# The group run reads arm in SLICE_STATUS after every lock loss of a group member, where release
+# 1.2 must leave the group alignment's request as in release 1.1. It must pass on the patched RTL,
+# and fail on that read with the case's gate in front of the group alignment. A run that ends
+# without its verdict, on its watchdog or after ECO1_SHARED_LIMIT seconds fails the target.
+ECO1_SHARED := $(ECO1)/shared
+ECO1_SHARED_CASE := tests/cases/eco1_group_request_gated.patch
+ECO1_SHARED_RUN := group
+ECO1_SHARED_SAYS := SLICE_STATUS arm 1 after a lock loss, expected 0
+ECO1_SHARED_LIMIT := 1800
+
+.PHONY: eco1-bench-shared
+eco1-bench-shared: $(ECO1_SRC)/copied $(ECO1_SHARED_CASE)
+	$(call eco1_copy,$(ECO1_SHARED)/src,$(ECO1_PATCHES) $(ECO1_SHARED_CASE))
+	@mkdir -p $(ECO1_SHARED)/good $(ECO1_SHARED)/bad
+	@rm -f $(ECO1_SHARED)/good/$(ECO1_SHARED_RUN).log $(ECO1_SHARED)/bad/$(ECO1_SHARED_RUN).log
+	@BUILD_DIR=$(ECO1_SHARED)/good SIMULATOR="$(ECO1_SIMULATOR)" timeout $(ECO1_SHARED_LIMIT) \
+	  sh $(ECO1_SRC)/tb/run_bench.sh $(ECO1_SHARED_RUN) || \
+	  { echo "eco1-bench-shared: $(ECO1_SHARED_RUN) does not pass on $(ECO1_SRC)"; exit 1; }
+	@BUILD_DIR=$(ECO1_SHARED)/bad SIMULATOR="$(ECO1_SIMULATOR)" timeout $(ECO1_SHARED_LIMIT) \
+	  sh $(ECO1_SHARED)/src/tb/run_bench.sh $(ECO1_SHARED_RUN); \
+	log=$(ECO1_SHARED)/bad/$(ECO1_SHARED_RUN).log; \
+	if [ ! -s $$log ] || ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "eco1-bench-shared: $(ECO1_SHARED_RUN) did not fail on $(ECO1_SHARED_CASE)"; exit 1; fi; \
+	if grep -q 'MISMATCH watchdog' $$log; then \
+	  echo "eco1-bench-shared: $(ECO1_SHARED_RUN) ran into its watchdog on $(ECO1_SHARED_CASE)"; exit 1; fi; \
+	caught=$$(grep -c -F '$(ECO1_SHARED_SAYS)' $$log); \
+	if [ $$caught -eq 0 ]; then \
+	  echo "eco1-bench-shared: $(ECO1_SHARED_RUN) fails on $(ECO1_SHARED_CASE), but not on arm"; exit 1; fi; \
+	grep -E '^[0-9]+ mismatches in run' $$log; \
+	echo "eco1-bench-shared: $(ECO1_SHARED_RUN) fails on $(ECO1_SHARED_CASE) as it must, arm read 1 $$caught times"

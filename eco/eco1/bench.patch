@@ -18,17 +18,18 @@
      endfunction
 --- a/tb/ohp_tb.sv
 +++ b/tb/ohp_tb.sv
-@@ -408,6 +408,9 @@
+@@ -408,6 +408,10 @@
    track_t locked_track [16];
    track_t request_track [16];
    track_t acknowledge_track [16];
 +  longint unlocked_cycles [16];
 +  bit unlocked_mismatch [16];
 +  longint unlocked_mismatches;
++  int arm_reads;
    int crc_base [16];
    int loss_base [16];
    longint window_start_ps;
-@@ -477,6 +480,8 @@
+@@ -477,6 +481,8 @@
        locked_track[i] = '{0, 0, 0.0};
        request_track[i] = '{0, 0, 0.0};
        acknowledge_track[i] = '{0, 0, 0.0};
@@ -37,15 +38,16 @@
        crc_base[i] = 0;
        loss_base[i] = 0;
        delivered_blocks[i] = 0;
-@@ -531,6 +536,7 @@
+@@ -531,6 +537,8 @@
      check_txs = 1;
      outputs_defined = 0;
      core_cycles = 0;
 +    unlocked_mismatches = 0;
++    arm_reads = 0;
      ready_mode = 0;
      ready_percent = 50;
      ready_value = 1;
-@@ -718,15 +724,31 @@
+@@ -718,15 +726,31 @@
      if (!last_model_locked[i] && locked) calendar_seen[i] = 0;
      last_model_locked[i] = locked;
      locked_track[i] = track_update(locked_track[i], locked);
@@ -83,7 +85,7 @@
      if (locked && calendar_seen[i]) begin
        calendar_age[i]++;
        if (calendar_age[i] > 3 && txs_calendar[i] !== last_calendar[i])
-@@ -1565,6 +1587,157 @@
+@@ -1565,6 +1589,157 @@
      final_checks();
    endtask
  
@@ -241,7 +243,7 @@
    task automatic run_mode_change();
      bit mode400 [4];
      mode400 = '{1, 0, 0, 0};
-@@ -1617,6 +1790,9 @@
+@@ -1617,6 +1792,9 @@
      #300;
      drain(100.0);
      final_checks();
@@ -251,3 +253,114 @@
    endtask
  
    task automatic run_crc_lock();
+@@ -1745,6 +1923,100 @@
+     for (int i = 0; i < 8; i++) expect_management_counters(i, 0);
+   endtask
+ 
++  // SLICE_STATUS shows arm as it stands in the core cycle of the read, so a read after a lock loss
++  // catches a change of arm that lasts one cycle only when its ring slot falls on it. The wait
++  // from the loss to the read grows by half a nanosecond from one loss to the next, through a ring
++  // period, so that successive losses are read in different core cycles.
++  task automatic read_arm_after_loss(int i);
++    logic [31:0] data;
++    int ticks;
++    ticks = 0;
++    while (model[i].calendar_locked && ticks < 4000) begin
++      if (port_mode[i / 4] === 1'b1) @(negedge port_tick[i / 4]);
++      else @(negedge lane_tick[i]);
++      ticks++;
++    end
++    if (model[i].calendar_locked) begin
++      fail($sformatf("reference model of slice %0d kept calendar lock through its scheduled loss", i));
++      return;
++    end
++    #(0.5 * (arm_reads % 4));
++    ring_read(slice_address(i, SLICE_STATUS), data);
++    arm_reads++;
++    if (data[7] !== model_arm[i])
++      fail($sformatf("slice %0d SLICE_STATUS arm %b after a lock loss, expected %0d", i, data[7], model_arm[i]));
++  endtask
++
++  // every port restarts in reset, ports 2 and 3 in 400G, and every lane sends CR = 1 and C = 1 from
++  // its first frame, so that calendar B is in use from calendar lock on and no group is armed;
++  // group g holds slice g of a 4x100G port and slice g + 8 of a 400G port
++  task automatic arm_through_lock_losses();
++    bit mode400 [4];
++    for (int p = 0; p < 4; p++) reset_port(p);
++    #20;
++    mode400 = '{0, 0, 1, 1};
++    transmit_rotation = '{0, 0, 3, 1};
++    for (int p = 0; p < 4; p++) port_mode[p] = mode400[p];
++    for (int i = 0; i < 16; i++) begin
++      generator[i].c_change.delete();
++      generator[i].request_change.delete();
++      generator[i].acknowledge_change.delete();
++      generator[i].missing_first.delete();
++      generator[i].shuffle_calendars();
++      generator[i].instance_field = i >= 8 ? 8'(i % 4) : 8'(i);
++      generator[i].c = 1;
++      generator[i].request = 1;
++      generator[i].acknowledge = 0;
++      lane_skew[i] = i >= 8 ? 0 : 5 * i;
++      lane_start_frame[i] = START_FRAME;
++    end
++    ring_write(ADDRESS_GROUP_WINDOW, 32'd64);
++    for (int i = 0; i < 16; i++) ring_write(ADDRESS_INSTANCE_GROUP + 12'(i), 32'h8 | 32'(i % 8));
++    alarm_hold_until = now_ns() + 200.0;
++    ring_write(ADDRESS_GROUP_ALARM, 32'hFF);
++    for (int g = 0; g < 8; g++) alarm_model[g] = 0;
++
++    // in multiframes 1 to 3 one member of group g loses lock in frame 22 + g and regains it in
++    // the next multiframe, the two members taking turns; multiframe 1 loses multiframe lock only,
++    // since calendar lock first comes at its frame 19 and a missing overhead block there would
++    // hold it off
++    for (int round = 1; round <= 3; round++) begin
++      for (int g = 0; g < 8; g++) begin
++        int i;
++        int loss;
++        i = (g + round) % 2 == 0 ? g : g + 8;
++        loss = FRAMES * round + 22 + g;
++        if (round > 1 && (g + round) % 4 < 2) begin
++          for (int f = loss - 4; f <= loss; f++) generator[i].missing_first[f] = 1;
++        end else begin
++          generator[i].flipped_omf[loss - 1] = 1;
++          generator[i].flipped_omf[loss] = 1;
++        end
++      end
++    end
++
++    // every group back to calendar A once all members are locked again
++    for (int i = 0; i < 16; i++) begin
++      generator[i].request_change[4 * FRAMES + 20] = 0;
++      generator[i].c_change[4 * FRAMES + 21] = 0;
++    end
++
++    for (int p = 0; p < 4; p++) start_port(p);
++    for (int round = 1; round <= 3; round++) begin
++      wait_calendar_lock(0, 15, 6000.0);
++      for (int g = 0; g < 8; g++) read_arm_after_loss((g + round) % 2 == 0 ? g : g + 8);
++    end
++    wait_calendar_lock(0, 15, 6000.0);
++    wait_all_frames(5 * FRAMES + 2);
++    for (int i = 0; i < 16; i++) begin
++      expect_model_lock(i, 1, 1, 1);
++      if (model[i].in_use) fail($sformatf("reference model of slice %0d did not switch back to calendar A", i));
++      expect_slice_status(i);
++    end
++    expect_register(ADDRESS_GROUP_ALARM, 32'h0, "GROUP_ALARM");
++    note($sformatf("arm read after %0d lock losses", arm_reads));
++  endtask
++
+   task automatic run_group();
+     bit mode400 [4];
+     int agreeing [4];
+@@ -1818,6 +2090,9 @@
+     expect_register(ADDRESS_GROUP_ALARM, 32'h0000_0081, "GROUP_ALARM");
+     drain(100.0);
+     final_checks();
++
++    // arm through lock losses of group members
++    arm_through_lock_losses();
+   endtask
+ 
+   task automatic run_management();

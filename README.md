@@ -114,15 +114,18 @@ groups that the ECO wires, all in the channel beside the output stage.
 | Flat timing | slack not negative | **misses** hold in shift at SS at 9 outputs, -13.3 ps (`fab_p0_l3_block[55]`), since the reference register of `scan` moved to a lane register 44 ps later in flat timing than in the top's own reading; every other mode and corner passes, setup +4.7 ps SS | `make flat-timing TOP_RELEASE=1.2`, runs/023 |
 | Equivalence of the ECO netlist, own run | proved | **undecided**, with neither a proof nor a counterexample | `make equivalence-final-eco1`, runs/023 |
 | Test of the change | fails on release 1.1, passes on the patch | 212,657 mismatches on release 1.1's RTL; 12 of 12 runs pass on the patched RTL, and sign-off's gate simulation passes on the ECO netlist | `make eco1-bench-base`, `make eco1-bench`, runs/021, runs/023 |
+| Group alignment through lock losses | fails with the group alignment's request gated by `locked`, passes on the patch | the group run passes on the patched RTL; with the gate, 5 of its 24 reads of arm after a member's lock loss read 1 (3 to 10 with other clock phases) | `make eco1-bench-shared`, runs/025 |
 | View accuracy at TT | a row for every mode | the ECO top's views within -0.5 to +0.1 ps functional and -0.2 to +3.3 ps in shift; not yet in `doc/timing_views.rst` | runs/023 |
 
 A trial that gates the shared request bits on a branch of their own (record 024) passes
 sign-off's `equiv`, `rtl` and `frozen` and misses setup at SS by 27.9 ps at `p1_l2_acknowledge`
 (run by hand on record 023's layouts with a script that is not committed).
 
-Weaknesses found: the testbench passes on a netlist whose group alignment reads gated requests,
-so no run of it observes the group alignment's request registers through a lock loss. The hand-off
-bundle of 1.2 has not been written.
+Weaknesses found: a group alignment that reads gated requests changes no pin; it changes the arm
+of a member that has just lost lock for one core cycle, which only `SLICE_STATUS` shows. The group
+run reads arm after 24 lock losses and catches such RTL in 5 of them (runs/025), as the ring slots
+fall, and it has not been run on the ECO netlist of record 023. The hand-off bundle of 1.2 has not
+been written.
 
 ## RTL freeze
 
@@ -155,6 +158,7 @@ make signoff-1.1       # make signoff on release 1.1's top (the default)
 make signoff-1.2       # make signoff on release 1.2's ECO top, with the partition of release 1.1
 make eco1-bench        # the testbench with release 1.2's patches, applied to a copy in build/eco1
 make eco1-bench-base   # the new test on release 1.1's RTL, which must fail
+make eco1-bench-shared # the group run on the patched RTL, and with the group alignment's request gated, where it must fail
 make top-eco1          # the metal-only ECO on release 1.1's routed top
 make top-eco1-paths    # setup and hold at the changed registers before and after the ECO
 make ci                # what continuous integration runs (.ci/run); this is the test command
