@@ -24,3 +24,6 @@ equivalence-final-eco1: $(ECO1_SYNTH)/ohp_top.v top-eco1
 	{ tclsh tools/eqcheck_job.tcl designs/ohp_top.json $(EQ_FINAL_DIR)/ohp_top_eco1/in/findings.txt $(SYNTH_LIBS); \
 	  echo "constants: {scan_en: 0}"; } > $(EQ_FINAL_DIR)/ohp_top_eco1/job.yaml
 	cd $(EQ_FINAL_DIR)/ohp_top_eco1 && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; exit $$status; }
+
+# the simulator of make eco1-bench-shared; empty, the bench's own build runs
+ECO1_SIMULATOR ?= poppy sim --threads 4 --timescale 1ns/1ps
