@@ -28,14 +28,15 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch touches 60 nets, as its plan prints them before routing: 18 new nets through the spare
-# cells, 26 nets of the released top that gain a pin and 16 that lose one. The detailed router
-# also moves the nets around each new wire that it must clear, and in the pin field between P2
-# and the SRAM column, where the output stage stands, it moved 15 to 17 for each touched net in
-# the trial runs that differed in routing alone (record 022, runs 7 to 9). Bound: 60 x (1 + 17).
+# The patch touches 153 nets, as its plan prints them before routing: 66 new nets through the
+# spare cells, 24 tie nets that lose the taken cells' inputs, and 63 nets of the released top that
+# gain or lose a pin. The detailed router also moves the nets around each new wire that it must
+# clear, and in the pin field between P2 and the SRAM column, where the output stage stands, it
+# moved 15 to 17 for each touched net in the trial runs that differed in routing alone (record
+# 022, runs 7 to 9). Bound: 153 x (1 + 17).
 [[goal]]
 figure = "nets_rerouted"
-max = 1080
+max = 2754
 
 [[mode]]
 name = "func_400g"

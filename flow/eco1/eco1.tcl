@@ -137,6 +137,20 @@ proc path_to {gate net} {
   return {}
 }
 
+# the registers other than this one that a gate reaches through buffers
+proc shared_loads {gate register} {
+  set found {}
+  foreach net [buffered_nets [[$gate findITerm Y] getNet]] {
+    foreach term [loads $net] {
+      set inst [$term getInst]
+      if {![is_buffer $inst] && $inst ne $register} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
 proc gate_before {register} {
   set term [driver [unbuffered [[$register findITerm D] getNet]]]
   if {$term eq "NULL" || ![string match {AND2x*} [[[$term getInst] getMaster] getName]]} {
@@ -207,7 +221,9 @@ foreach port {0 1 2 3} {
       set form [expr {[dict exists $forms $label] ? [dict get $forms $label] : "reset"}]
       dict unset forms $label
       set d_term [$register findITerm D]
-      lappend bits [dict create label $label name $name register $register gate $gate form $form \
+      set bit_term [lindex [lsearch -all -inline -not -exact [list [$gate findITerm A] [$gate findITerm B]] $reset_term] 0]
+      lappend bits [dict create label $label name $name register $register gate $gate form $form d_term $d_term \
+        shared [shared_loads $gate $register] bit_term $bit_term reset_net [$reset_term getNet] \
         reset_term $reset_term bit_nets $bit_nets bit_pin [[$partition findITerm txs_l${lane}_$kind] getNet] \
         locked_nets [expr {[llength $locked_nets] > 1 ? [lrange $locked_nets 1 end] : $locked_nets}] x_nets [buffered_nets [[$locked_gate findITerm Y] getNet]] \
         slack [setup_slack $d_term] hold [hold_slack $d_term]]
@@ -219,6 +235,10 @@ if {[dict size $forms]} {
 }
 foreach bit $bits {
   puts [format "eco before %-44s setup %7.1f hold %7.1f" [dict get $bit name] [dict get $bit slack] [dict get $bit hold]]
+  foreach inst [dict get $bit shared] {
+    puts [format "eco before %-44s setup %7.1f hold %7.1f, shares the gate of %s" [$inst getName] \
+      [setup_slack [$inst findITerm D]] [hold_slack [$inst findITerm D]] [dict get $bit label]]
+  }
 }
 
 # free spares
@@ -438,6 +458,272 @@ foreach bit $order {
   }
   lappend plan $bit
 }
+
+# Synthesis shares each request bit's gate with the group alignment's request register, which
+# must keep reading the ungated bit. Two forms keep it so, each from a spare NAND2 and inverter:
+#   branch  the gate stays, and AND2(gate output, locked) goes in front of the output register
+#   keep    the gate takes its form above, and the group alignment's register gets its own
+#           AND2(reset, bit) from the gate's former inputs
+# There are fewer pairs near the output stage than shared gates, so the registers are served
+# least estimated slack first, each with its better form and pair.
+proc exclusive_cuts {register net} {
+  set exclusive {}
+  foreach cut [lreverse [path_to $register $net]] {
+    lappend exclusive $cut
+    if {[llength [loads [lindex $cut 0]]] > 1} {
+      break
+    }
+  }
+  return $exclusive
+}
+
+# each form's best pair: estimated slack, group, cut and the leg from the pair to the cut
+proc branch_option {bit} {
+  set d_term [dict get $bit d_term]
+  set best {}
+  foreach group $::pairs {
+    set key [dict get $bit label],$group
+    if {![dict exists $::locked_estimates $key]} {
+      continue
+    }
+    set place [center [$::block findInst spare_${group}_nand]]
+    foreach cut [exclusive_cuts [dict get $bit register] [[[dict get $bit gate] findITerm Y] getNet]] {
+      lassign $cut net term
+      set from [center [[driver $net] getInst]]
+      set to [center [$term getInst]]
+      set signal [expr {[arrival $term] + [stretch [distance $from $place]] - [stretch [distance $from $to]]}]
+      set leg [distance $place $to]
+      set estimate [expr {max($signal, [dict get $::locked_estimates $key]) + 50 + [stretch $leg] + [arrival $d_term] - [arrival $term]}]
+      set slack [expr {[dict get $bit slack] - ($estimate - [arrival $d_term])}]
+      if {$best eq "" || $slack > [lindex $best 0]} {
+        set best [list $slack $group $cut $leg]
+      }
+    }
+  }
+  return $best
+}
+
+# new wire to a net, from its nearest pin
+proc nearest_pin {net place} {
+  set nearest {}
+  foreach term [$net getITerms] {
+    set length [distance [center [$term getInst]] $place]
+    if {$nearest eq "" || $length < $nearest} {
+      set nearest $length
+    }
+  }
+  return $nearest
+}
+
+# The bit of a kept register comes from the gate's own bit net, within 60 um of its pins unless
+# no pair is left that near, since 100 um more on a bit net took its slew to 345 ps against the
+# limit of 320 (record 026, trial 5).
+proc keep_option {bit register reach_limit} {
+  set d_term [$register findITerm D]
+  set bit_net [dict get $bit keep_bit_net]
+  set bit_arrival [arrival [driver $bit_net]]
+  set best {}
+  foreach group $::pairs {
+    set place [center [$::block findInst spare_${group}_nand]]
+    set reach [nearest_pin $bit_net $place]
+    if {$reach > $reach_limit} {
+      continue
+    }
+    set reset [reset_tap $place]
+    if {$reset eq ""} {
+      continue
+    }
+    set inputs [expr {max($bit_arrival + [stretch [distance [center [dict get $bit gate]] $place]], [lindex $reset 0])}]
+    foreach cut [exclusive_cuts $register [[[dict get $bit gate] findITerm Y] getNet]] {
+      lassign $cut net term
+      set leg [distance $place [center [$term getInst]]]
+      set estimate [expr {$inputs + 50 + [stretch $leg] + [arrival $d_term] - [arrival $term]}]
+      set slack [expr {[setup_slack $d_term] - ($estimate - [arrival $d_term])}]
+      if {$best eq "" || $slack > [lindex $best 0]} {
+        set best [list $slack $group $cut $leg [lindex $reset 1]]
+      }
+    }
+  }
+  return $best
+}
+
+proc dict_count {table key} {
+  return [expr {[dict exists $table $key] ? [dict get $table $key] : 0}]
+}
+
+# The reset for a kept register comes from a leaf of the reset tree that feeds none of the gates
+# above, since the changed registers' paths start at the tree's far end and any load on their
+# own leaves or the nets before them slows them (record 026, trial 4). Each kept register
+# already on a leaf counts 20 ps against it.
+proc reset_tap {place} {
+  set best {}
+  foreach tap $::reset_taps {
+    lassign $tap net spot time
+    set length [distance $spot $place]
+    if {$length > $::tap_limit} {
+      continue
+    }
+    set total [expr {$time + [stretch $length] + 20 * [dict_count $::reset_uses $net]}]
+    if {$best eq "" || $total < [lindex $best 0]} {
+      set best [list $total $net]
+    }
+  }
+  return $best
+}
+
+# a chain from the locked net, whose first leg may take up to 100 um where no buffer is left
+proc reach_locked {bit place keep} {
+  set found [quickest_chain [net_taps [dict get $bit locked_nets]] $place $keep]
+  if {$found eq ""} {
+    set ::tap_limit 100
+    set found [quickest_chain [net_taps [dict get $bit locked_nets]] $place $keep]
+    set ::tap_limit 50
+  }
+  return $found
+}
+
+# the locked net's estimated arrival at each pair near a shared gate's output register
+set locked_estimates [dict create]
+set waiting {}
+for {set index 0} {$index < [llength $plan]} {incr index} {
+  set bit [lindex $plan $index]
+  if {![llength [dict get $bit shared]]} {
+    continue
+  }
+  if {[llength [dict get $bit shared]] != 1} {
+    error "eco: the gate of [dict get $bit label] feeds [llength [dict get $bit shared]] other registers"
+  }
+  dict set bit keep_bit_net [expr {[dict get $bit form] eq "bit" ? [lindex [dict get $bit cut] 0] : [[dict get $bit bit_term] getNet]}]
+  lset plan $index $bit
+  lappend waiting $index
+  if {[dict get $bit form] ne "reset"} {
+    continue
+  }
+  foreach group $pairs {
+    set place [center [$block findInst spare_${group}_nand]]
+    if {[distance $place [center [dict get $bit register]]] > 120} {
+      continue
+    }
+    set found [reach_locked $bit $place 0]
+    if {$found ne ""} {
+      dict set locked_estimates [dict get $bit label],$group [lindex $found 0]
+    }
+  }
+}
+
+# leaves of the reset tree in the polarity of the gates' reset input, near the output stage
+set gate_insts {}
+foreach bit $plan {
+  lappend gate_insts [dict get $bit gate]
+  if {[dict exists $bit group]} {
+    lappend gate_insts [$block findInst spare_[dict get $bit group]_nand]
+  }
+}
+foreach port {0 1 2 3} {
+  foreach lane {0 1 2 3} {
+    lappend gate_insts [gate_before [$block findInst "u_output_p${port}_l${lane}.txs_locked_q\$_SDFF_PP0_"]]
+  }
+}
+lassign [root_of [dict get [lindex $plan 0] reset_net]] root polarity
+set reset_taps {}
+set nets [list [list $root 0]]
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net inverted
+  set leaf 1
+  set near {}
+  set feeds_gate 0
+  foreach term [loads $net] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {BUF*} $master] || [string match {INV*} $master]} {
+      set leaf 0
+      lappend nets [list [[output_term $inst] getNet] [expr {[string match {INV*} $master] ? !$inverted : $inverted}]]
+    } elseif {$inst in $gate_insts} {
+      set feeds_gate 1
+    } elseif {[distance [center $inst] [center [dict get [lindex $plan 0] register]]] < 150} {
+      lappend near [list $net [center $inst] [arrival $term]]
+    }
+  }
+  if {$leaf && !$feeds_gate && $inverted == $polarity} {
+    set reset_taps [concat $reset_taps $near]
+  }
+}
+puts "eco reset taps: [llength $reset_taps] pins on leaves of the reset tree"
+
+set restore_plan {}
+set reset_uses [dict create]
+while {[llength $waiting]} {
+  set worst {}
+  foreach index $waiting {
+    set bit [lindex $plan $index]
+    set register [lindex [dict get $bit shared] 0]
+    set options {}
+    if {[dict get $bit form] eq "reset"} {
+      set option [branch_option $bit]
+      if {$option ne ""} {
+        lappend options [linsert $option 0 branch]
+      }
+    }
+    set option [keep_option $bit $register [expr {2 * $pair_limit}]]
+    if {$option eq "" && ![llength $options]} {
+      set option [keep_option $bit $register 100]
+    }
+    if {$option ne ""} {
+      lappend options [linsert $option 0 keep]
+    }
+    if {![llength $options]} {
+      error "eco: no pair left for [dict get $bit label], whose gate is shared"
+    }
+    set option [lindex [lsort -real -decreasing -index 1 $options] 0]
+    if {$worst eq "" || [lindex $option 1] < [lindex $worst 2]} {
+      set worst [linsert $option 0 $index]
+    }
+  }
+  lassign $worst index form slack group cut leg reset_net
+  set bit [lindex $plan $index]
+  set label [dict get $bit label]
+  set register [lindex [dict get $bit shared] 0]
+  set nand [$block findInst spare_${group}_nand]
+  if {$form eq "branch"} {
+    set found [reach_locked $bit [center $nand] 1]
+    if {$found eq ""} {
+      # its buffers went to other chains meanwhile
+      dict unset locked_estimates $label,$group
+      continue
+    }
+  }
+  set waiting [lsearch -all -inline -not -exact $waiting $index]
+  set pairs [lsearch -all -inline -not -exact $pairs $group]
+  set repeater {}
+  set buffer [$block findInst spare_${group}_buf]
+  if {$leg > $pair_limit && $buffer in $buffers} {
+    set repeater $buffer
+    set buffers [lsearch -all -inline -not -exact $buffers $buffer]
+  }
+  if {$form eq "branch"} {
+    lassign $found total source chain
+    dict set bit form branch
+    dict set bit group $group
+    dict set bit cut $cut
+    dict set bit source $source
+    dict set bit chain [lmap step $chain {lindex $step 0}]
+    dict set bit repeater $repeater
+    lset plan $index $bit
+    puts [format "eco plan %-26s branch: pair %d in %s before %s/%s, %.1f um on%s, locked from %s through %d buffers %s, slack %.0f ps estimated" \
+      $label $group [[lindex $cut 0] getName] [[[lindex $cut 1] getInst] getName] [[[lindex $cut 1] getMTerm] getName] \
+      $leg [expr {$repeater eq "" ? "" : " through [$repeater getName]"}] [source_name $source] [llength $chain] \
+      [lmap b [dict get $bit chain] {$b getName}] $slack]
+  } else {
+    dict incr reset_uses $reset_net
+    lappend restore_plan [dict create label $label group $group cut $cut repeater $repeater \
+      bit_net [dict get $bit keep_bit_net] reset_net $reset_net]
+    puts [format "eco plan %-26s keep: %s from pair %d, bit from %s %.1f um, reset from %s, in %s before %s/%s, %.1f um on%s, slack %.0f ps estimated" \
+      $label [$register getName] $group [[dict get $bit keep_bit_net] getName] [nearest_pin [dict get $bit keep_bit_net] [center $nand]] \
+      [$reset_net getName] [[lindex $cut 0] getName] [[[lindex $cut 1] getInst] getName] \
+      [[[lindex $cut 1] getMTerm] getName] $leg [expr {$repeater eq "" ? "" : " through [$repeater getName]"}] $slack]
+  }
+}
 if {$plan_only} {
   exit
 }
@@ -536,6 +822,35 @@ foreach bit $plan {
       lassign [dict get $bit cut] net term
       pair $label [dict get $bit group] [[dict get $bit source] getNet] $net $term
     }
+    branch {
+      lassign [dict get $bit cut] net term
+      set locked [build_chain $label [dict get $bit source] [dict get $bit chain]]
+      pair $label [dict get $bit group] $net $locked $term
+      set repeater [dict get $bit repeater]
+      if {$repeater ne ""} {
+        take $repeater
+        [$repeater findITerm A] connect [$term getNet]
+        set out [new_net eco1_${label}_r]
+        [$repeater findITerm Y] connect $out
+        $repeater setDoNotTouch 1
+        move $term $out
+      }
+    }
+  }
+}
+
+foreach restore $restore_plan {
+  set label [dict get $restore label]_keep
+  lassign [dict get $restore cut] net term
+  pair $label [dict get $restore group] [dict get $restore bit_net] [dict get $restore reset_net] $term
+  set repeater [dict get $restore repeater]
+  if {$repeater ne ""} {
+    take $repeater
+    [$repeater findITerm A] connect [$term getNet]
+    set out [new_net eco1_${label}_r]
+    [$repeater findITerm Y] connect $out
+    $repeater setDoNotTouch 1
+    move $term $out
   }
 }
 

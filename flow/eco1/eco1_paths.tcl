@@ -36,6 +36,18 @@ foreach port {0 1 2 3} {
     }
   }
 }
+foreach index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  set pin [get_pins "u_group_align.request_q\\\[$index\\\]\$_SDFF_PP0_/D"]
+  if {![llength $pin]} {
+    error "eco paths: no group alignment request register $index"
+  }
+  set row [list group_request_$index]
+  foreach delay {max min} {
+    set paths [find_timing_paths -to $pin -path_delay $delay]
+    lappend row [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  puts $channel [join $row]
+}
 close $channel
 puts [format "eco paths %s %s: the 32 changed registers' worst setup %.1f ps, hold %.1f ps" \
   $::env(PATHS_MODE) $::env(CORNERS) [dict get $worst max] [dict get $worst min]]
