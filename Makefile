@@ -144,7 +144,7 @@ top-congestion-map: $(TOP_RESULTS)/5_1_grt.def
 # and the summed IR drop of both runs, going on past a failure so that every check reports
 .PHONY: own-checks
 own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad \
-  keepout-place keepout-place-bad clock-checks $(if $(filter 1.1,$(TOP_RELEASE)),,equivalence-final-eco1)
+  keepout-place keepout-place-bad clock-checks $(if $(filter 1.1,$(TOP_RELEASE)),,equivalence-final-eco1 equivalence-final-eco1-bad)
 
 # SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending; the
 # top is release 1.1's, and TOP_RELEASE=1.2 (make signoff-1.2) signs off release 1.2's ECO top

@@ -332,3 +332,12 @@ Area is the cell area without macros, in um2.
      - n/a
      - n/a
      - n/a
+   * - 027
+     - ``ohp_top`` (ECO)
+     - own equivalence of the ECO top: proved; release 1.1's top and a wrong lane copy refuted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -121,6 +121,14 @@ A trial that gates the shared request bits on a branch of their own (record 024)
 sign-off's `equiv`, `rtl` and `frozen` and misses setup at SS by 27.9 ps at `p1_l2_acknowledge`
 (run by hand on record 023's layouts with a script that is not committed).
 
+The own equivalence check now decides on the ECO top: with the patched synthesis' stages as
+hints it proved an ECO top in which each group alignment request register has its own gate
+from spares (6 s), and refuted release 1.1's top and a copy of the ECO top with one gate on the
+wrong lane's `locked` (`make equivalence-final-eco1`, `make equivalence-final-eco1-bad`, record
+027). Record 023's fault, put back on one lane, left it with no answer, since it compares the
+outputs only; sign-off's `equiv` and `rtl` checks catch that fault.
+
+
 Weaknesses found: a group alignment that reads gated requests changes no pin; it changes the arm
 of a member that has just lost lock for one core cycle, which only `SLICE_STATUS` shows. The group
 run reads arm after 24 lock losses and catches such RTL in 5 of them (runs/025), as the ring slots
@@ -161,6 +169,8 @@ make eco1-bench-base   # the new test on release 1.1's RTL, which must fail
 make eco1-bench-shared # the group run on the patched RTL, and with the group alignment's request gated, where it must fail
 make top-eco1          # the metal-only ECO on release 1.1's routed top
 make top-eco1-paths    # setup and hold at the changed registers before and after the ECO
+make equivalence-final-eco1     # the ECO top's final netlist against the patched RTL
+make equivalence-final-eco1-bad # release 1.1's top and an ECO top with a gate on the wrong lane, each refuted
 make ci                # what continuous integration runs (.ci/run); this is the test command
 ```
 
