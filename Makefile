@@ -142,12 +142,13 @@ top-congestion-map: $(TOP_RESULTS)/5_1_grt.def
 
 # every level to GDS with the project's own checks, then sign-off itself, one level at a time,
 # and the summed IR drop of both runs, going on past a failure so that every check reports
+ECO1_CHECKS := $(if $(filter 1.1,$(TOP_RELEASE)),,equivalence-final-eco1 equivalence-final-eco1-bad eco1-bench-shared)
 .PHONY: own-checks
 own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad \
-  keepout-place keepout-place-bad clock-checks $(if $(filter 1.1,$(TOP_RELEASE)),,equivalence-final-eco1 equivalence-final-eco1-bad)
+  keepout-place keepout-place-bad clock-checks $(ECO1_CHECKS)
 
 # SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending; the
-# top is release 1.1's, and TOP_RELEASE=1.2 (make signoff-1.2) signs off release 1.2's ECO top
+# top is release 1.2's ECO top, and TOP_RELEASE=1.1 (make signoff-1.1) signs off release 1.1's
 SIGNOFF_ARGS ?=
 TOP_SIGNOFF_INPUTS := $(if $(filter 1.1,$(TOP_RELEASE)),,eco1-source eco1-synth)
 signoff: port-views top-views top-out $(TOP_SIGNOFF_INPUTS)
@@ -189,7 +190,7 @@ clock-checks: clock-phase-checks
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
 # top's layout, each layout at its own pinned thread count.
-CI_GATE := port-views top-final top-out top-eco1 own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check eco1-bench-check eco1-bench-shared clock-phase-checks
+CI_GATE := port-views top-final top-out top-eco1 own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check eco1-bench-check eco1-bench-shared $(filter equivalence-final-eco1%,$(ECO1_CHECKS)) clock-phase-checks
 .PHONY: ci-gate
 ci-gate: $(CI_GATE)
 

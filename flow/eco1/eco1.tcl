@@ -517,7 +517,7 @@ proc nearest_pin {net place} {
 
 # The bit of a kept register comes from the gate's own bit net, within 60 um of its pins unless
 # no pair is left that near, since 100 um more on a bit net took its slew to 345 ps against the
-# limit of 320 (record 026, trial 5).
+# limit of 320 (record 026, trial 4).
 proc keep_option {bit register reach_limit} {
   set d_term [$register findITerm D]
   set bit_net [dict get $bit keep_bit_net]
@@ -553,7 +553,7 @@ proc dict_count {table key} {
 
 # The reset for a kept register comes from a leaf of the reset tree that feeds none of the gates
 # above, since the changed registers' paths start at the tree's far end and any load on their
-# own leaves or the nets before them slows them (record 026, trial 4). Each kept register
+# own leaves or the nets before them slows them (record 026, trials 2 and 3). Each kept register
 # already on a leaf counts 20 ps against it.
 proc reset_tap {place} {
   set best {}

@@ -36,9 +36,9 @@ top-route: top-grt
 top-final: top-route
 	$(call finish_once,$(TOP_RESULTS),$(TOP_FLOW))
 
-# the top that the views, the checks and the hand-off read: release 1.1's routed top, or with
-# TOP_RELEASE=1.2 the metal-only ECO of release 1.2 on it (flow/eco1/eco1.mk)
-TOP_RELEASE ?= 1.1
+# the top that the views, the checks and the hand-off read: release 1.2's metal-only ECO on
+# release 1.1's routed top (flow/eco1/eco1.mk), or with TOP_RELEASE=1.1 that routed top itself
+TOP_RELEASE ?= 1.2
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ohp_top/eco1
 TOP_ECO_FLOW = $(call layout_flow,$(TOP_WORK),$(TOP_ECO_RESULTS),$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_FLOW_SDC),\
   PORT_VIEWS=$(PORT_VIEWS) PORT_GDS=$(PORT_RESULTS)/6_final.gds FLOW_VARIANT=eco1)
