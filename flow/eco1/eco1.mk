@@ -56,3 +56,11 @@ top-eco1-paths: top-eco1
 	    done; \
 	  done; \
 	done
+
+# each used spare's distance to the farthest register that its output reaches
+.PHONY: top-eco1-reach
+top-eco1-reach: top-eco1
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco1/eco1_reach.tcl RUN_LOG_NAME_STEM=eco1_reach \
+	  REACH_DB=$(TOP_ECO_RESULTS)/6_final.odb REACH_SPARES=$(TOP_ECO_RESULTS)/eco1_spares.txt \
+	  REACH_OUT=$(TOP_WORK)/eco1_reach.txt > $(TOP_WORK)/eco1_reach.log 2>&1 || { tail -n 5 $(TOP_WORK)/eco1_reach.log; exit 1; }
+	grep '^eco reach' $(TOP_WORK)/eco1_reach.log
