@@ -39,7 +39,11 @@ handoff_sources = $(addprefix $(HANDOFF_RESULTS_$(1))/,6_final.gds 6_final.def 6
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/timing/$(mode)/$(handoff_process_$(corner))/sta.tsv))
 HANDOFF_SOURCES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)))
 
-HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(HANDOFF_SIGNOFF_$(level))/report.json)
+# An ECO top's sign-off also reads the routed top that the ECO started from, which is not handed
+# off. check-handoff-bad hands that DEF in as the top's, which must fail.
+HANDOFF_STARTS = $(shell sed -n 's/^start *= *"\(.*\)"/\1/p' signoff/$(TOP_SIGNOFF_NAME).toml)
+HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(HANDOFF_SIGNOFF_$(level))/report.json) \
+  $(addprefix --start ,$(HANDOFF_STARTS))
 HANDOFF_JUDGED = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level):$(HANDOFF_RESULTS_$(level))/,6_final.gds 6_final.def)) \
   $(addprefix ohp_port:$(HANDOFF_VIEWS_ohp_port)/,ohp_port.lef $(foreach corner,$(HANDOFF_CORNERS),ohp_port_$(corner).lib))
 HANDOFF_CHECK = python3 scripts/check_handoff.py bundle $(HANDOFF_REPORTS) $(addprefix --kit-lef ,$(KIT_LEFS))
@@ -183,7 +187,19 @@ check-handoff-bad:
 	else \
 	  echo "source_gds: failed, but not on the GDS"; status=1; \
 	fi; \
+	$(if $(HANDOFF_STARTS),$(handoff_start_bad)) \
 	exit $$status
+
+define handoff_start_bad
+if python3 scripts/check_handoff.py sources $(HANDOFF_REPORTS) $(addprefix ohp_top:,$(HANDOFF_STARTS)) \
+    > $(HANDOFF_BAD)/start_def.txt 2>&1; then \
+  echo "start_def: passed, but must fail"; status=1; \
+elif line=$$(grep -m1 '^FAIL  ohp_top/6_final.def ' $(HANDOFF_BAD)/start_def.txt); then \
+  echo "start_def: $$line"; \
+else \
+  echo "start_def: failed, but not on the DEF"; status=1; \
+fi;
+endef
 
 # the timing comparison on damaged stand-alone SDCs of the partition, each of which must fail it
 HANDOFF_SDC_BAD_CASES := input_delay dropped_output

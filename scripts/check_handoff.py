@@ -75,12 +75,19 @@ def load_reports(pairs):
     return reports
 
 
+# inputs that a sign-off compared the layout with and did not judge, such as the routed database
+# that an ECO started from ([frozen] start)
+STARTS = set()
+
+
 def recorded(reports, level, name):
     """(report level, recorded path, hash or None) of every input named name that belongs to level."""
     found = []
     for owner, path in reports.items():
         inputs = json.loads(path.read_text()).get("inputs", {})
         for entry, value in inputs.items():
+            if entry in STARTS:
+                continue
             parts = Path(entry).parts
             if parts and parts[-1] == name and level in parts:
                 found.append((owner, entry, value if isinstance(value, str) and HEX.match(value) else None))
@@ -634,7 +641,11 @@ def main():
     timing.add_argument("--signoff", metavar="STA_TSV")
     timing.add_argument("--tolerance", type=float, default=0.1, metavar="PS")
     timing.set_defaults(run=timing_command)
+    for command in (bundle, sources):
+        command.add_argument("--start", action="append", default=[], metavar="PATH",
+                             help="an input of a report that is the layout an ECO started from")
     arguments = parser.parse_args()
+    STARTS.update(getattr(arguments, "start", []))
     return arguments.run(arguments)
 
 
