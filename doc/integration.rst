@@ -11,14 +11,14 @@ ASAP7 and routes on M1 to M7. Its function, ports and registers are defined in
 *Tofana-OHP specification* and *Tofana-OHP ports and registers*. These notes give
 what the chip must provide and what it may rely on at the block's boundary.
 
-These notes describe release 1.1, the current release. Release 1.2, not yet released, is to
-change one function at the boundary. ``txs_p{P}_l{L}_request`` and
-``txs_p{P}_l{L}_acknowledge`` will read 0 in every core cycle in which the same lane's
-``txs_p{P}_l{L}_locked`` reads 0, and otherwise carry CR and CA as before. In release 1.1 they
-keep CR and CA across a lock loss until a port reset. The change is to be a metal-only ECO of
-release 1.1's top, so the outline, pins, keep-out, placement, clock tree and base layers stay
-those of release 1.1, and the partition stays release 1.1's, with the same GDS and views. Its
-first ECO top failed sign-off (runs/023) and was not handed off.
+These notes describe release 1.2, the current release. It changes one function at the
+boundary: ``txs_p{P}_l{L}_request`` and ``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle
+in which the same lane's ``txs_p{P}_l{L}_locked`` reads 0, and otherwise carry CR and CA as
+before. In release 1.1 they kept CR and CA across a lock loss until a port reset, so logic that
+acts on them needs no lock qualifier of its own from release 1.2 on. The change is a metal-only
+ECO of release 1.1's top, so the outline, pins, keep-out, placement, clock tree and base layers
+stay those of release 1.1, and the partition stays release 1.1's, with the same GDS and views.
+The top's GDS, netlists, parasitics and views are the ECO's (runs/028).
 
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
@@ -26,6 +26,8 @@ runs/010 and, rebuilt to the same GDS files, to the release run of runs/011,
 where a table names no later record. Release 1.1 (runs/020) keeps the outline,
 pins and keep-out of those layouts and their supply grid with one more M7 strap
 pair (runs/019), and the figures that it measured again name records 012 to 020.
+Release 1.2's ECO keeps all of release 1.1's layout but the metal of the nets
+that it touches, and the figures measured on it name record 028.
 Figures that rest on
 the SRAM's typical-only view or on the partition's views are estimates.
 
@@ -125,32 +127,32 @@ insertion delays below or allow for the difference in its own paths.
      - 765 ps
      - 431.4 ps
      - 241.2 ps
-     - ``make flat-timing``, runs/020
+     - ``make flat-timing``, runs/028
    * - insertion delay of CORE, top pin to registers
      - 650 ps
-     - 348.8 ps
-     - 208.1 ps
-     - ``make flat-timing``, runs/020
+     - 349.1 ps
+     - 208.2 ps
+     - ``make flat-timing``, runs/028
    * - skew in a receive domain
      - 60 ps
      - 29.3 ps
      - 20.3 ps
-     - ``make flat-timing``, runs/020
+     - ``make flat-timing``, runs/028
    * - CORE skew, the SRAM clock pins included
      - 120 ps
-     - 23.4 ps
+     - 23.6 ps
      - 23.1 ps
-     - ``make flat-timing``, runs/020
+     - ``make flat-timing``, runs/028
    * - port registers of the functional clocks about their mean
      - 25 ps
      - 21.1 ps
      - 13.4 ps
-     - ``make flat-timing``, runs/020
+     - ``make flat-timing``, runs/028
    * - port registers of the shift clock about its mean
      - 200 ps
      - 53.3 ps
      - 48.3 ps
-     - ``make flat-timing``, runs/020
+     - ``make flat-timing``, runs/028
 
 
 Resets and power-up
@@ -530,22 +532,23 @@ straps adds to it.
      - 0.46% (3.23 mV)
      - 0.98% (6.86 mV)
      - 1%
-     - sign-off, runs/020
+     - sign-off, runs/028
    * - top, from its M7 straps
      - 0.68% (4.76 mV)
      - 0.57% (3.99 mV)
      - 1%
-     - sign-off, runs/020
+     - sign-off, runs/028
    * - summed through both levels
      - 0.89%
      - 1.31%
      - 2%
-     - ``make ir-sum``, runs/020
+     - ``make ir-sum``, runs/028
 
 The top's worst drop stands at its own cells in the west strip beside P1. At the
 partitions' supply pins it is 3.01 mV on VDD and 2.31 mV on VSS, since the strap
-pair over the partition column (record 019); in the first release run of this
-release it was 7.44 mV there, over the top's 1% share. The summed row adds the
+pair over the partition column (record 019); in the first release run of
+release 1.1 it was 7.44 mV there, over the top's 1% share. Release 1.2's ECO
+leaves these figures as they were (runs/028). The summed row adds the
 top's drop at the partition pins to the partition's own worst drop. The SRAM
 current rests on the assumed SRAM power given under "Power". The figures are
 estimates.
@@ -567,17 +570,17 @@ not counted.
      - Source
    * - top's own cells, clock trees included
      - 48.2 mW
-     - sign-off, runs/020
+     - sign-off, runs/028
    * - four partitions and 16 SRAMs (each SRAM from its Liberty view plus the
        4 mW that the sign-off adds)
      - 260.0 mW
-     - sign-off, runs/020
+     - sign-off, runs/028
    * - top's run in all
      - 308.1 mW
-     - sign-off, runs/020
+     - sign-off, runs/028
    * - one partition, its own run
      - 31.3 mW
-     - sign-off, runs/020
+     - sign-off, runs/028
 
 The top's run takes each partition's power from the partition's own sign-off
 run, and each SRAM from its Liberty view plus the 4 mW that the specification
@@ -784,10 +787,12 @@ groups are spread over the rows is described under "Spare cells" in
 
 The gates, the tie cells and the tie nets are marked dont_touch, and the flops
 are not. A metal-only change must clear dont_touch on the spare cell and on its
-tie net before it reconnects a pin. The first ECO top of release 1.2 used 18 of
-the top's spare cells (6 NAND2, 6 INVx1 and 6 BUFx2 in 8 groups, listed in the
-ECO's ``eco1_spares.txt``), all in the channel between the partition column and
-the SRAM column, and left 102 groups untouched (runs/022, runs/023). The block's equivalence with its RTL is
+tie net before it reconnects a pin. Release 1.2's ECO uses 66 of the top's
+spare cells (22 NAND2, 22 INVx1 and 22 BUFx2 in 24 groups, listed in the ECO's
+``eco1_spares.txt``), most in the channel between the partition column and the
+SRAM column and in the gaps between the SRAM rows, and leaves 86 groups
+untouched, 17 to 34 in each quarter of the top (runs/028). A later ECO in the
+output stage finds few free groups within 60 um of its registers. The block's equivalence with its RTL is
 proved with ``scan_en`` held at 0 and registers matched freely, and the spare
 flops are then registers that no output sees.
 
@@ -876,17 +881,15 @@ The view times the block as one cell, and its arcs hold the block's own clock
 insertion delay, so the chip's paths are timed through to the block's
 registers and the budgets are not needed there.
 
-Against flat timing at the block's ports, the views agree within -0.7 to +0.1 ps
-in both functional modes and within -0.5 to +4.4 ps in shift, where the chains
-of the partitions pass through the partition's views (SS and FF, runs/020; the
-layout of runs/016 read -1.3 to +1.0 ps and -6.8 to +5.7 ps). A
-single view with the mode pins free was up to 54.0 ps pessimistic at the lane
-inputs and up to 14.0 ps optimistic at the chain outputs in shift (runs/016).
-The TT views are written in the same way. This table compares them at SS and FF
-only; flat timing at TT was first run on the ECO top of release 1.2, whose TT
-views agreed within -0.5 to +0.1 ps in the functional modes and -0.2 to +3.3 ps
-in shift (runs/023). Each port's figures are in *Tofana-OHP timing view
-accuracy*, section "Views of the top".
+Against flat timing at the block's ports, the ECO top's views agree within -0.7
+to +0.1 ps in both functional modes and within -0.6 to +4.4 ps in shift, where
+the chains of the partitions pass through the partition's views, at SS, TT and
+FF; at TT they read -0.5 to +0.1 ps and -0.2 to +3.3 ps (runs/028; release 1.1's
+top read -0.7 to +0.1 and -0.5 to +4.4 ps at SS and FF in runs/020, and the
+layout of runs/016 -1.3 to +1.0 ps and -6.8 to +5.7 ps). A single view with the
+mode pins free was up to 54.0 ps pessimistic at the lane inputs and up to
+14.0 ps optimistic at the chain outputs in shift (runs/016). Each port's figures
+are in *Tofana-OHP timing view accuracy*, section "Views of the top".
 
 The committed constraints count each port budget from the port register
 nearest the mean arrival of its clock, which a procedure of the sign-off
@@ -947,7 +950,7 @@ following hold:
 Open items
 ==========
 
-The sign-off's pending list is empty at release 1.1 (record 020). The hand-off views and the
+The sign-off's pending list is empty at release 1.2 (record 028). The hand-off views and the
 layout have the following limits.
 
 .. list-table::
@@ -978,4 +981,13 @@ layout have the following limits.
        mean, and openroad's timer picks one 6.4 ps later at FF in shift. The
        layout's repair holds the chain outputs 17 ps beyond its margin in
        shift, and flat timing reads them at +16.8 ps or more with that pick
-       (runs/014). Other ports' budgets were not widened.
+       (runs/014). Other ports' budgets were not widened. On the first ECO top
+       of release 1.2 the pick for ``scan`` moved to a lane register 44 ps later
+       in flat timing than in the top's own reading, and flat hold at nine
+       outputs read -13.3 ps in shift at SS (runs/023); the released ECO top's
+       pick reads +18.3 ps (runs/028).
+   * - The ECO leaves +1.0 ps of setup at ``txs_p2_l1_request``'s register at
+       SS in flat timing (+11.9 ps in sign-off's reading), and few free spare
+       groups stand within 60 um of the output stage (runs/028).
+     - None at the boundary. A later metal-only change in the output stage has
+       little slack and few spares to spend there.

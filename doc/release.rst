@@ -9,16 +9,79 @@ the hand-off views are used and what the hand-off leaves open are given in
 *Tofana-OHP integration notes*.
 
 
-Release 1.2 (not released)
-==========================
+Release 1.2
+===========
 
-Release 1.2 is to change one function at the top's pins: ``txs_p{P}_l{L}_request`` and
-``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle in which the lane's ``locked`` reads 0.
-It is built as a metal-only ECO of release 1.1's routed top from its spare cells, with the
-partition of release 1.1 (see "The release 1.2 change" in *Tofana-OHP specification*).
+Release 1.2 changes one function at the top's pins: ``txs_p{P}_l{L}_request`` and
+``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle in which the lane's
+``txs_p{P}_l{L}_locked`` reads 0, and carry CR and CA as before while calendar lock holds. In
+release 1.1 they kept the CR and CA of the last CRC-good frame across a lock loss until a port
+reset, so the transmit side could acknowledge a request that the far end no longer made. The
+change is a metal-only ECO of release 1.1's routed top from its spare cells, with the partition
+of release 1.1 (see "The release 1.2 change" in *Tofana-OHP specification*). Records 021 to 028
+give the runs; record 028 is the release run. Both levels pass ``signoff run --release`` from
+the release commit 1fb9a1b.
 
-Its release run (record 023, ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
-0dcaa8a) failed, and nothing of release 1.2 was handed off.
+The first release run (record 023, commit 0dcaa8a) failed sign-off's ``equiv`` and ``rtl``,
+because synthesis shares each request bit's gate between the output stage and the group
+alignment, and the ECO gated both. The ECO of this release leaves the group alignment's request
+registers on the ungated bit (record 026).
+
+The ECO
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Value
+   * - cells added, removed, resized, moved
+     - 0, 0, 0 and 0, fill included (record 028)
+   * - ``[frozen]`` items against release 1.1's routed top
+     - ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``
+       and ``outline``, all unchanged, no ``except`` (record 028)
+   * - nets rerouted
+     - 1,211, against the bound of 2,754 derived from the 153 nets that the patch touches
+       (records 026 and 028)
+   * - spare cells used
+     - 66 (22 NAND2, 22 INVx1, 22 BUFx2) in 24 groups; 86 groups untouched and spread
+       (record 028)
+   * - forms of the 32 output registers
+     - 18 reset, 3 local, 3 bit, 8 branch; 8 group alignment registers with a gate of their
+       own (record 028)
+   * - worst setup of the 32 changed registers at SS
+     - +36.7 ps before, +1.0 ps after in the router's reading (``p2_l1_request``); +11.9 ps in
+       sign-off's (record 028)
+   * - worst hold of the 32 changed registers
+     - +109.9 ps SS, +70.6 ps TT, +44.8 ps FF after, +109.1, +69.8 and +44.8 ps before
+       (record 028)
+
+Findings 17 and 18 of the design review of release 1.1 are closed in this release. The table
+of release 1.1's changes below names the run of each figure, with the slice clock phase
+corrected to the release run's figures (17), and ``doc/timing_views.rst`` has TT rows for every
+mode of both levels (18; the ECO top's views within -0.5 to +0.1 ps of flat timing in the
+functional modes and -0.2 to +3.3 ps in shift at TT, record 028). Finding 19, the 11 tracks of
+global-route overflow at SRAM column 0, stays open: a metal-only ECO may not move the SRAMs.
+
+Contents
+--------
+
+The bundle is that of release 1.1 with the ECO top in place of release 1.1's top: its GDS,
+DEF, netlists, parasitics of each corner, abstract, nine timing views, scan chains and
+sign-off report. The partition's folder holds release 1.1's files. The top's folder has 26
+files and the partition's 20.
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout of the release commit rebuilds both levels, applies the
+ECO, runs the own checks, both sign-offs and the summed IR drop. ``make handoff`` and ``make
+check-handoff`` write and check the bundle. ``make signoff-1.1`` runs release 1.1's sign-off on
+the unpatched top of the same build.
+
+Release record
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -26,32 +89,38 @@ Its release run (record 023, ``make signoff SIGNOFF_ARGS=--release`` in a clean 
 
    * - Entry
      - Value
+   * - release commit
+     - 1fb9a1b
    * - sign-off verdict, ``ohp_port``
-     - ``SIGNOFF PASS ohp_port: 28 passed`` (record 023)
-   * - sign-off verdict, ECO top
-     - ``SIGNOFF FAIL ohp_top_eco1 (not signed off): 28 passed; failed: equiv, rtl,
-       record`` (record 023). The ECO also gates the group alignment's 16 request
-       registers, whose gate the output stage shares.
-   * - cells added, removed, resized, moved
-     - 0, 0, 0 and 0 (record 023)
-   * - nets rerouted
-     - 958, against the bound of 1,080 (record 023)
-   * - spare cells used
-     - 18 (6 NAND2, 6 INVx1, 6 BUFx2) in 8 groups (records 022 and 023)
+     - ``SIGNOFF PASS ohp_port: 28 passed; not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults`` (``signoff run --release``, commit 1fb9a1b)
+   * - sign-off verdict, ``ohp_top_eco1``
+     - ``SIGNOFF PASS ohp_top_eco1: 31 passed; not applicable: antenna, rebuilt,
+       faults`` (``signoff run --release``, commit 1fb9a1b)
    * - own checks
-     - flat timing misses hold in shift at SS by 13.3 ps, and the ECO netlist's
-       own equivalence run is undecided; the rest pass (record 023)
-   * - summed IR drop
-     - 0.89% on VDD and 1.31% on VSS, run by hand after the release run (record 023)
+     - all pass on the pair (``make -k own-checks``, run by ``make signoff``,
+       record 028)
+   * - summed IR drop (``make ir-sum``)
+     - PASS, 0.89% on VDD and 1.31% on VSS (limit 2%, record 028)
+   * - bundle check (``make check-handoff``)
+     - ``check_handoff: PASS`` (46 files, the GDS files the judged ones, the
+       keep-out items and the nine views of the top), in the clean checkout of
+       the release commit; the 18 damaged copies of ``make check-handoff-bad`` and the two of
+       ``make handoff-sdc-bad`` each fail on their own item (record 028)
+   * - SHA-256 of ``MANIFEST.sha256``
+     - ``4b9dd7d9af7ae0aa9300f7015ff0d62ba708b5558253d26fd856be1e5391229d`` (record 028)
    * - SHA-256 of the ECO top's GDS
-     - ``1a450768cb8d02268d6ffc3a9ee5ddb6f0c77668901f2a96a20d1cad211766c5`` (record 023)
+     - ``16e6f3722c289b2b65c3a89bf6e95140f100569b64c15b6079c1c928635758cc`` (record 028)
    * - SHA-256 of the partition's GDS
-     - ``f5e78790728256b6dfcda0291656ce0b08c7ed2255d2f866b55ed7e85eaece40`` (release 1.1)
-   * - hand-off bundle and manifest
-     - not written
-
-Release 1.1 stays the current release, and every target builds it unless ``TOP_RELEASE=1.2``
-is given.
+     - ``f5e78790728256b6dfcda0291656ce0b08c7ed2255d2f866b55ed7e85eaece40`` (records 018 and 028)
+   * - rows of the pending list
+     - none
+   * - ``make signoff`` from a clean checkout
+     - ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of 1fb9a1b
+       with an empty build folder, once from start to end (record 028)
+   * - run record of the release
+     - runs/028 (the ECO's trials in runs/022 and runs/026, the first release run in
+       runs/023)
 
 
 Release 1.1

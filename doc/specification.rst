@@ -1122,7 +1122,9 @@ clear below M5.
 
 Synthesis of the patched RTL gives each lane X = AND2(not reset, locked), the gate of its locked
 register, and D = AND2(X, bit) for its request and acknowledge registers, where release 1.1
-has D = AND2(not reset, bit). Each bit takes one of three equal forms:
+has D = AND2(not reset, bit). Release 1.1's synthesis also drives the group alignment's
+``request_q`` of each lane from that lane's request gate, and the group alignment must keep
+reading the ungated bit. Each of the 32 output registers therefore takes one of four forms:
 
 .. list-table::
    :header-rows: 1
@@ -1135,32 +1137,36 @@ has D = AND2(not reset, bit). Each bit takes one of three equal forms:
    * - reset
      - the bit's gate reads X in place of the reset, X carried through spare buffers at most
        100 um apart, X itself taking at most 50 um of new wire
-     - 26
-     - 3 BUFx2
+     - 18
+     - 2 BUFx2
    * - local
      - a spare NAND2 and inverter beside the bit's gate make X again from the gate's own reset
        net and the locked net, which spare buffers carry there
      - 3
-     - 3 NAND2, 3 INVx1, 3 BUFx2
+     - 3 NAND2, 3 INVx1, 4 BUFx2
    * - bit
      - the bit is cut where it runs beside its lane's locked net, and a spare NAND2 and
        inverter put AND2(bit, locked) into the cut
      - 3
      - 3 NAND2, 3 INVx1
+   * - branch
+     - the request gate stays, and a spare NAND2 and inverter put AND2(gate output, locked) in
+       front of the output register alone, the locked net carried there through spare buffers
+     - 8
+     - 8 NAND2, 8 INVx1, 12 BUFx2
+
+A request bit in the reset, local or bit form gates its shared gate, so its group alignment
+register gets a gate of its own (keep): a spare NAND2 and inverter make AND2(reset, bit) from
+the gate's bit net and a leaf of the reset tree that feeds none of the ECO's gates, which takes
+8 NAND2, 8 INVx1 and 4 BUFx2. A spare buffer follows the inverter where the pair stands more
+than 30 um from its register.
 
 X reads the far end of the reset tree and stands up to 200 um from the bits' gates, so for six
-bits the reset form arrived too late. ``flow/eco1/gating.txt`` names those bits with the form
-that met timing in the trial runs (runs/022). The local form suits a lane whose gates have a
-free pair near them; the bit form adds a NAND2 and an inverter to the bit's own path, about
-60 to 80 ps at SS, and serves bits with more than 100 ps to spare. The ECO uses 18 spare cells
-in 8 groups, every one in the channel between the partition column and the SRAM column, and
-``make spare-check`` judges them as used and the 102 untouched groups for their spread.
-
-Release 1.1's synthesis drives each lane's request register and the group alignment's
-``request_q`` of that lane from one gate, so every form above also gates the group
-alignment's request. Sign-off's equivalence checks found it (runs/023), and the request bits
-need a form that leaves that gate as it is.
-
+bits the reset form arrived too late (runs/022). ``flow/eco1/gating.txt`` names those bits with
+the form that met timing. The script then serves the 16 shared request gates least estimated
+slack first, each with the branch or the keep form and the free pair that its estimate prefers
+(runs/026). The ECO uses 66 spare cells (22 NAND2, 22 INVx1 and 22 BUFx2) in 24 groups, and
+``make spare-check`` judges them as used and the 86 untouched groups for their spread.
 
 Timing budgets
 ==============

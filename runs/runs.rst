@@ -332,6 +332,15 @@ Area is the cell area without macros, in um2.
      - n/a
      - n/a
      - n/a
+   * - 026
+     - ``ohp_top`` (ECO)
+     - ECO trials 1 to 5 on the shared request gates, sign-off subset on trials 4 and 5
+     - +1.0 (changed registers, trial 5)
+     - n/a
+     - +109.9 (changed registers, SS)
+     - n/a
+     - 0
+     - 8,198
    * - 027
      - ``ohp_top`` (ECO)
      - own equivalence of the ECO top: proved; release 1.1's top and a wrong lane copy refuted
@@ -341,3 +350,21 @@ Area is the cell area without macros, in um2.
      - n/a
      - n/a
      - n/a
+   * - 028
+     - ``ohp_port``
+     - release 1.2's release run, clean checkout, ``make signoff``
+     - +4.4
+     - 0
+     - +6.9 (shift, FF)
+     - 1
+     - 0
+     - 5,418
+   * - 028
+     - ``ohp_top`` (ECO)
+     - release 1.2's release run, clean checkout, ``make signoff``
+     - +11.9
+     - 0
+     - +7.2 (shift, FF)
+     - 11 (release 1.1's layout)
+     - 0
+     - 8,198
