@@ -75,6 +75,23 @@ partition's timing views are estimates.
 | No control output unknown after reset | four-state | both levels, RTL and routed netlists, both modes | `make reset-x`, runs/028 |
 | Power on the bench workload, TT | | partition 31.3 mW; whole block 308.1 mW, four partitions and 16 SRAMs included | sign-off, runs/028 |
 
+Commits of the records that the tables cite, each the commit that its run was made from, or
+where the record names none, the commit that added the record:
+
+| Record | Commit |
+|---|---|
+| runs/001 | fa4a45b (record added) |
+| runs/011 | d3135b4 (release 1.0; layouts of e20b13f) |
+| runs/012 | 23e0275 (record added) |
+| runs/013 | 0062fa9 |
+| runs/019 | 0a0082e |
+| runs/020 | 18fa7b6 (release 1.1) |
+| runs/021 | be3b228 (record added) |
+| runs/025 | 5f8ca04 (record added) |
+| runs/026 | 1558322 with the trial scripts; trial 5 is the script of f55f826 |
+| runs/027 | b07e6e2 (record added) |
+| runs/028 | 1fb9a1b (release 1.2), and 6e042fe for the first run |
+
 The metal-only ECO (record 026 for its trials, record 028 for the release run):
 
 | Item | Required | Measured | Source |
