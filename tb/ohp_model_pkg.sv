@@ -196,6 +196,15 @@ package ohp_model_pkg;
       return frame_locked;
     endfunction
 
+    // the top's pins read CR and CA only while calendar lock holds
+    function bit pin_request();
+      return request && calendar_locked;
+    endfunction
+
+    function bit pin_acknowledge();
+      return acknowledge && calendar_locked;
+    endfunction
+
     function logic [7:0] status_bits(bit arm);
       return {arm, remote_fault, acknowledge, request, in_use, calendar_locked, multiframe_locked, frame_locked};
     endfunction
