@@ -5,6 +5,7 @@ module ohp_frame_lock
   input  logic       rst,
   input  logic [9:0] rounds,
   input  logic       is_overhead,
+  input  logic       moved,
   output logic       at_overhead,
   output logic [7:0] overhead_index,
   output logic [CALENDAR_SLOTS-1:0] slot,
@@ -21,7 +22,8 @@ module ohp_frame_lock
   logic       round_last;
 
   assign expected = at_overhead & overhead_index[0];
-  assign found = ~frame_lock & ~candidate & is_overhead;
+  // a block from a new source lane ends lock and candidate, and may itself start the search
+  assign found = (moved | ~frame_lock & ~candidate) & is_overhead;
 
   // the round count changes at most once in 20 cycles, so its decrement and end
   // test are registered ahead of use; a rounds value of 0 is taken as 1
@@ -66,7 +68,12 @@ module ohp_frame_lock
       lock_loss <= 1'b0;
     end else begin
       lock_loss <= 1'b0;
-      if (found) begin
+      if (moved) begin
+        candidate <= is_overhead;
+        frame_lock <= 1'b0;
+        misses <= 3'd0;
+        lock_loss <= frame_lock;
+      end else if (found) begin
         candidate <= 1'b1;
       end else if (expected) begin
         candidate <= 1'b0;

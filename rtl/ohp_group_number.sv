@@ -12,6 +12,9 @@ module ohp_group_number (
 
   logic        found;
   logic        busy;
+  logic        launch;
+  logic        pending;
+  logic [19:0] latest;
   logic        request;
   logic        acknowledge;
   logic [19:0] hold;
@@ -22,17 +25,31 @@ module ohp_group_number (
   assign found = header == 2'b10 && block_type == 8'h4B && ocode == 4'h5;
   assign busy = request != acknowledge;
 
+  // a match while a transfer is in flight is kept as the newest and sent once the
+  // handshake is idle, so core always ends on the last match
+  assign launch = !busy && (found || pending);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request <= 1'b0;
-    end else if (found && !busy) begin
-      request <= ~request;
+      pending <= 1'b0;
+    end else begin
+      if (launch) begin
+        request <= ~request;
+      end
+      pending <= found & busy | pending & busy;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (found && !busy) begin
-      hold <= group_field;
+    if (found) begin
+      latest <= group_field;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      hold <= found ? group_field : latest;
     end
   end
 

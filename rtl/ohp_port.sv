@@ -147,6 +147,7 @@ module ohp_port #(
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     if (lane < LANES) begin : g_slice
       logic [65:0] block;
+      logic        moved;
 
       ohp_reset_sync u_reset_sync (
         .clk   (lane_clock[lane]),
@@ -161,7 +162,8 @@ module ohp_port #(
         .mode_400g (rx_mode_400g),
         .rotation  (rotation),
         .lanes     (lane_data),
-        .block     (block)
+        .block     (block),
+        .moved     (moved)
       );
 
       ohp_slice u_slice (
@@ -170,6 +172,7 @@ module ohp_port #(
         .rx_rst_n        (rx_rst_n),
         .core_rst_n      (core_rst_n),
         .lane_block      (block),
+        .lane_moved      (moved),
         .rounds          (reg_rounds),
         .arm             (arm[lane]),
         .core_clk        (core_clk),

@@ -5,12 +5,14 @@ module ohp_rotator #(
   input  logic             mode_400g,
   input  logic [1:0]       rotation,
   input  logic [3:0][65:0] lanes,
-  output logic [65:0]      block
+  output logic [65:0]      block,
+  output logic             moved
 );
 
   logic [1:0] source;
   logic [3:0] source_q;
   logic [3:0] select;
+  logic       leaving;
 
   // one-hot source on local flops keeps the wide mux shallow
   assign source = 2'(SLICE) + rotation;
@@ -19,6 +21,7 @@ module ohp_rotator #(
     for (int lane = 0; lane < 4; lane++) begin
       source_q[lane] <= source == 2'(lane);
     end
+    leaving <= mode_400g & ~source_q[source];
   end
 
   // the mode gates the selects after the flops, so in 4x100G mode only the own lane has a path
@@ -30,7 +33,9 @@ module ohp_rotator #(
     end
   end
 
+  // moved marks the first block from a new source lane, so that the slice searches anew
   always_ff @(posedge clk) begin
+    moved <= leaving;
     block <= ({66{select[0]}} & lanes[0])
            | ({66{select[1]}} & lanes[1])
            | ({66{select[2]}} & lanes[2])

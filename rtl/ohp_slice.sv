@@ -6,6 +6,7 @@ module ohp_slice
   input  logic        rx_rst_n,
   input  logic        core_rst_n,
   input  logic [65:0] lane_block,
+  input  logic        lane_moved,
   input  logic [9:0]  rounds,
   input  logic        arm,
   input  logic        core_clk,
@@ -38,6 +39,7 @@ module ohp_slice
   logic        is_terminate;
   logic        is_data;
   logic [3:0][15:0] crc_terms;
+  logic        classified_moved;
 
   logic        at_overhead;
   logic [7:0]  overhead_index;
@@ -130,12 +132,18 @@ module ohp_slice
     .crc_terms    (crc_terms)
   );
 
+  // the rotator's mark of a new source lane, kept with its block
+  always_ff @(posedge clk) begin
+    classified_moved <= lane_moved;
+  end
+
   // stage 4
   ohp_frame_lock u_frame_lock (
     .clk            (clk),
     .rst            (slice_reset),
     .rounds         (rounds_slice),
     .is_overhead    (is_overhead),
+    .moved          (classified_moved),
     .at_overhead    (at_overhead),
     .overhead_index (overhead_index),
     .slot           (slot),
