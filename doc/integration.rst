@@ -86,7 +86,7 @@ Clocks
      - ``core_clk``
      - east, middle
      - 1.6 GHz
-     - at most 1.6 GHz, and above the fastest receive clock
+     - 1.6 GHz, at most 100 ppm slow
      - asynchronous
    * - RING
      - ``ring_clk``
@@ -104,9 +104,10 @@ Clocks
 The receive clocks are timed at 639.93 ps, which is 1.5625 GHz + 100 ppm. In 400G
 mode the four slice clocks of a port all come from ``rx_p{P}_clk`` and form one
 clock. In 4x100G mode slice L of port P runs on ``rx_p{P}_l{L}_clk``. The CDC FIFOs
-rely on CORE reading faster than any slice clock writes, so CORE must never run
-slower than the fastest receive clock. At 1.6 GHz the margin
-is 2.3%. The two sources of a slice clock mux must stay within a factor of four
+lose no block and the latency table of *Tofana-OHP ports and registers* holds
+only in that CORE range. The read side needs the 2.3% margin of a 1.6 GHz CORE
+over the fastest receive clock, because a start block inside a message takes two
+read cycles. The two sources of a slice clock mux must stay within a factor of four
 of each other in frequency, or the mux is no longer glitch-free.
 
 Each clock reaches its registers through the block's own trees. The constraints
