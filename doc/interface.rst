@@ -324,17 +324,20 @@ Partition ports
      - out
      - 1
      - ``core``
-     - CR from CRC-good frames, synchronized
+     - CR from CRC-good frames, synchronized, and follows the slice through a
+       core reset
    * - ``txs_l{L}_acknowledge``
      - out
      - 1
      - ``core``
-     - CA from CRC-good frames, synchronized
+     - CA from CRC-good frames, synchronized, and follows the slice through a
+       core reset
    * - ``txs_l{L}_locked``
      - out
      - 1
      - ``core``
-     - calendar lock, synchronized
+     - calendar lock, synchronized, and follows the slice through a core
+       reset
    * - ``grp_l{L}_arm``
      - in
      - 1

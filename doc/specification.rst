@@ -811,7 +811,7 @@ Core reset alone
 ----------------
 
 ``core_rst_n`` resets the CORE side of all partitions (FIFO read sides,
-registers, counters, status synchronizers) and all CORE units of the top:
+registers, counters) and all CORE units of the top:
 registers to their reset values, group alignment, management writers and
 buffers (emptied), readout and output stages. Through its synchronizers it
 resets the FIFO write sides in the slice clocks and holds the ring controller
