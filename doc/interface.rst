@@ -753,9 +753,11 @@ Resets at the ports
        group number keeps its value.
    * - ``core_rst_n``
      - ``fab_*``, ``txs_*``, ``txs_group_alarm``
-     - Words may still appear in the first 2 core cycles after the pin falls,
-       and the outputs are 0 from the third. The slices keep their locks, so
-       ``valid`` returns within 30 core cycles after the pin rises.
+     - Words may still appear in the first 2 core cycles after the pin falls.
+       ``valid``, ``multiframe``, ``txs_*`` and ``txs_group_alarm`` are 0 from
+       the third, and ``block`` and ``client`` carry no meaning. The slices
+       keep their locks, so ``valid`` returns within 30 core cycles after the
+       pin rises.
    * -
      - ``mgt_*``
      - ``mgt_tvalid`` is low and ``mgt_tready`` is ignored. All buffers are
