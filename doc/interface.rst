@@ -455,13 +455,12 @@ A beat is held stable while ``mgt_tvalid`` is high and ``mgt_tready`` low.
 ``mgt_tvalid`` does not depend on ``mgt_tready``, and it may go low between two
 beats of one packet. Packets of different instances are never interleaved.
 Messages of one instance leave in the order in which they were committed, and
-the order between instances follows the round-robin, so a test checks order per
-``mgt_tid``. A packet has 2 to 56 beats. Each packet equals a message that was
-received. A message that was dropped does not appear at all. The buffer words of
-a message are freed in the core cycle after the last beat of its packet is
-accepted, so a buffer
-fills while ``mgt_tready`` is held low and the next messages of that instance
-are dropped. With U the words of committed messages not yet freed, block k
+the order between instances follows the round-robin at each pick, so a test
+checks order per ``mgt_tid``. A packet has 2 to 56 beats. Each packet equals a
+message that was received. A message that was dropped does not appear at all.
+The buffer words of a message are freed in the core cycle after the last beat
+of its packet is accepted, so a buffer fills while ``mgt_tready`` is held low
+and the next messages of that instance are dropped. With U the words of committed messages not yet freed, block k
 (counted from 0) of a message is stored when U + k + 2 ≤ 256. For example,
 with ``mgt_tready`` held low, nine messages of 30 blocks, then one of 3 and
 then one of 30 leave the first eight and the 3-block message stored (252

@@ -558,8 +558,10 @@ Readout
 -------
 
 A round-robin arbiter over the 16 buffers that hold at least one committed
-message picks one instance and sends one whole message from it. It reads the
-header word first, which is not sent, and then each block. The stream
+message picks one instance and sends one whole message from it. The arbiter
+picks ahead of the stream, also while ``mgt_tready`` is low, so the round-robin
+runs over the buffers that hold a committed message at each pick. The readout
+reads the header word first, which is not sent, and then each block. The stream
 ``mgt_*`` follows the AXI4-Stream rules, with the format given in *Tofana-OHP
 ports and registers*.
 
