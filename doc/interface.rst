@@ -786,6 +786,9 @@ After a reset ends, the first accesses are seen as follows.
   multiframe.
 - A ring request that arrives in the first 4 ring cycles after ``core_rst_n``
   rises may still get status 1. From the fifth ring cycle on it is taken.
+- The partition ignores a ``reg_valid`` at the second core edge after
+  ``core_rst_n`` rises and gives it no ``reg_rvalid``. It takes ``reg_valid``
+  from the third edge on.
 - A slot that arrives in the first 3 ring cycles after ``ring_rst_n`` rises may
   be lost. From the fourth ring cycle on the ring works normally.
 
