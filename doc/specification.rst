@@ -468,11 +468,15 @@ candidate r\ :sub:`j` = (j − instance\ :sub:`j`) mod 4.
   lane seen.
 - While PHY lock is not held, r keeps its last value (0 after reset).
 
-With that r, slice k receives instance k. A change of r makes the slices lose
-frame lock and lock again on their new lanes. Each rotator keeps a one-hot copy
-of its source lane in its slice clock, and the mode gates the selects after
-those flops. With ``LANES`` below 4 the missing slices and the PHY lock are
-absent, r is 0 and 400G mode has no effect.
+With that r, slice k receives instance k. Counted at the lane pins, the
+rotator takes a new r at the fifth block after the block that completes PHY
+lock. In 400G mode the first block that a slice takes from its new source lane
+ends its frame lock, counts one lock loss and starts the search at that block,
+which can itself be the candidate, and calendar lock returns only once all 20
+slots have been written again from CRC-good frames of the new lane. Each
+rotator keeps a one-hot copy of its source lane in its slice clock, and the mode
+gates the selects after those flops. With ``LANES`` below 4 the missing slices
+and the PHY lock are absent, r is 0 and 400G mode has no effect.
 
 Register interface
 ------------------
