@@ -360,7 +360,8 @@ In calendar lock each data block gets the client ID of its slot in the calendar
 in use, and it is written to the FIFO with ``valid`` set. Outside calendar lock
 no data block is written. Calendar lock takes effect from the data block right
 after block 3 of the frame that completes it, which is the first block
-delivered. Overhead blocks 1 to 8 are not fabric data.
+delivered. Every block in a data position is fabric data, whatever its sync
+header. Overhead blocks 1 to 8 are not fabric data.
 
 Management extraction
 ---------------------
