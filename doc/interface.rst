@@ -357,7 +357,7 @@ Partition ports
      - in
      - 1
      - ``core``
-     - one-cycle access strobe
+     - access strobe, one access per cycle, may be high in consecutive cycles
    * - ``reg_write``
      - in
      - 1

@@ -484,8 +484,9 @@ Register interface
 
 The partition registers sit in CORE and are reached over the ``reg_*`` bus. A
 one-cycle ``reg_valid`` starts an access and ``reg_rvalid`` answers it two core
-cycles later, for reads and writes alike. The map is in *Tofana-OHP ports and
-registers*.
+cycles later, for reads and writes alike. ``reg_valid`` may be high in
+consecutive cycles, and the accesses are answered in order. The map is in
+*Tofana-OHP ports and registers*.
 
 
 Top
