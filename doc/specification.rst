@@ -311,9 +311,9 @@ block that matches overhead block 1 after the rotator, without the CRC check.
 Multiframe lock
 ---------------
 
-In frame lock, a CRC-good frame with OMF = 0 that directly follows a CRC-good
-frame with OMF = 1 is frame 0. The frame number is then set to 0 and multiframe
-lock is set. Afterwards the frame number counts 0 to 31, one step per frame. A
+In frame lock without multiframe lock, a CRC-good frame with OMF = 0 that
+directly follows a CRC-good frame with OMF = 1 is frame 0. The frame number is
+then set to 0 and multiframe lock is set. Afterwards the frame number counts 0 to 31, one step per frame. A
 CRC-good frame whose OMF differs from (frame number ≥ 16) counts a multiframe
 miss, and a CRC-good frame whose OMF agrees resets the count. A frame whose CRC
 fails neither counts nor resets it. Two consecutive misses drop multiframe lock
