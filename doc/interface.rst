@@ -387,7 +387,8 @@ Partition ports
      - in
      - 10
      - static
-     - ``FRAME_ROUNDS``, taken by each slice during port reset
+     - ``FRAME_ROUNDS`` (1 to 1023, 0 taken as 1), taken by each slice during
+       port reset
    * - ``scan_mode``, ``scan_en``
      - in
      - 1 each
