@@ -604,7 +604,8 @@ status 0. As an example, ``CRC_ERRORS`` of port 1, slice 2 is at
 Partition registers
 -------------------
 
-Slice L uses addresses 8L to 8L + 7.
+Slice L uses addresses 8L to 8L + 7. With ``LANES`` below 4 the registers of
+the missing slices read 0.
 
 .. list-table::
    :header-rows: 1
