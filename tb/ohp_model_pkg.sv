@@ -14,6 +14,7 @@ package ohp_model_pkg;
   localparam int LOCK_MISSES = 5;
   localparam int MULTIFRAME_MISSES = 2;
   localparam int PHY_LOCK_MISSES = 4;
+  localparam int ROTATOR_LAG = 5;
   localparam int MESSAGE_LIMIT = 56;
   localparam int INSTANCES = 16;
 
@@ -334,6 +335,12 @@ package ohp_model_pkg;
       end
     endfunction
 
+    // the first block from a new source lane ends frame lock and any candidate
+    function void move(longint index);
+      if (frame_locked) lose_frame_lock(index);
+      candidate = 0;
+    endfunction
+
     // one block as it leaves the rotator, with the group arm that the slice sees
     function void push(block_t b, bit arm, longint index);
       int overhead;
@@ -407,6 +414,10 @@ package ohp_model_pkg;
     int misses;
     int lock_events;
 
+    // the rotators take r as it was ROTATOR_LAG blocks earlier
+    logic [1:0] delayed [$];
+    logic [1:0] selected;
+
     function new();
       reset();
     endfunction
@@ -414,6 +425,9 @@ package ohp_model_pkg;
     function void reset();
       locked = 0;
       rotation = 0;
+      selected = 0;
+      delayed.delete();
+      repeat (ROTATOR_LAG) delayed.push_back(2'd0);
       misses = 0;
       for (int j = 0; j < 4; j++) begin
         seen[j] = 0;
@@ -456,10 +470,19 @@ package ohp_model_pkg;
         misses = 0;
         lock_events++;
       end
+      delayed.push_back(rotation);
+    endfunction
+
+    // called ahead of each block, returns 1 when the slices change source lane with it
+    function bit advance();
+      logic [1:0] next;
+      next = delayed.pop_front();
+      advance = next != selected;
+      selected = next;
     endfunction
 
     function int source_lane(int slice);
-      return (slice + int'(rotation)) % 4;
+      return (slice + int'(selected)) % 4;
     endfunction
   endclass
 

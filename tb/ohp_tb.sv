@@ -401,6 +401,9 @@ module ohp_tb;
   longint suspended_before_ps;
   bit record_blocks;
   longint block_time [16][block_t];
+  longint pin_blocks;
+  longint pin_block_index [block_t];
+  longint phy_lock_block;
   bit calendar_seen [16];
   bit last_calendar [16];
   int calendar_age [16];
@@ -525,6 +528,8 @@ module ohp_tb;
     suspended_since_ps = 0;
     suspended_before_ps = 0;
     record_blocks = 0;
+    pin_blocks = 0;
+    phy_lock_block = -1;
     window_armed = 0;
     window_open = 0;
     window_start_ps = 0;
@@ -588,10 +593,20 @@ module ohp_tb;
       lane_value[4 * p + j] = lanes[j];
       remember(4 * p + j, lanes[j], time_ps);
     end
+    if (p == 0 && record_blocks) for (int j = 0; j < 4; j++) pin_block_index[lanes[j]] = pin_blocks;
     if (port_reset_n[p]) begin
-      for (int k = 0; k < 4; k++) model[4 * p + k].push(lanes[phy[p].source_lane(k)], model_arm[4 * p + k], time_ps);
+      bit moved;
+      int lock_events;
+      moved = phy[p].advance();
+      for (int k = 0; k < 4; k++) begin
+        if (moved) model[4 * p + k].move(time_ps);
+        model[4 * p + k].push(lanes[phy[p].source_lane(k)], model_arm[4 * p + k], time_ps);
+      end
+      lock_events = phy[p].lock_events;
       phy[p].push(lanes);
+      if (p == 0 && phy[p].lock_events != lock_events) phy_lock_block = pin_blocks;
     end
+    if (p == 0) pin_blocks++;
   endfunction
 
   function automatic void drive_lane(int i);
@@ -1476,7 +1491,9 @@ module ohp_tb;
     end
     power_up(mode400);
     for (int p = 0; p < 4; p++) start_port(p);
-    wait_all_frames(START_FRAME + 2);
+
+    // ports 1 to 3 lose their first candidate when PHY lock sets r, so they lock a frame later
+    wait_all_frames(START_FRAME + 3);
     for (int i = 0; i < 16; i++) expect_model_lock(i, 1, 0, 0);
     for (int p = 0; p < 4; p++) begin
       if (!phy[p].locked || phy[p].rotation != transmit_rotation[p]) fail($sformatf("reference PHY lock of port %0d not at rotation %0d", p, p));
@@ -2573,7 +2590,9 @@ module ohp_tb;
     transmit_rotation[2] = 2;
     transmit_rotation[3] = 1;
     for (int i = 0; i < 16; i++) begin
-      lane_start_frame[i] = START_FRAME + 1;
+      // the 400G slices lose their first candidate when PHY lock sets r, so their lanes start
+      // a frame earlier to reach multiframe lock at the same boundary
+      lane_start_frame[i] = (i >= 8) ? START_FRAME : START_FRAME + 1;
       generator[i].shuffle_calendars();
       generator[i].c = 1'(i % 3 == 0);
       if (i >= 8) generator[i].instance_field = 8'(i % 4);
