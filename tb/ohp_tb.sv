@@ -380,6 +380,13 @@ module ohp_tb;
     $display("%0.3f ns: %s", $realtime, message);
   endfunction
 
+  // one line for each run of failing cycles or words, while every failure still counts
+  function automatic bit fail_run(bit running, string message);
+    if (running) errors++;
+    else fail(message);
+    return 1;
+  endfunction
+
   // stimulus and reference state
 
   stream_generator generator [16];
@@ -408,6 +415,9 @@ module ohp_tb;
   bit last_calendar [16];
   int calendar_age [16];
   bit last_model_locked [16];
+  bit fabric_failing [16];
+  bit late_failing [16];
+  bit txs_failing [16][4];
   track_t locked_track [16];
   track_t request_track [16];
   track_t acknowledge_track [16];
@@ -481,6 +491,9 @@ module ohp_tb;
       last_calendar[i] = 0;
       calendar_age[i] = 0;
       last_model_locked[i] = 0;
+      fabric_failing[i] = 0;
+      late_failing[i] = 0;
+      for (int k = 0; k < 4; k++) txs_failing[i][k] = 0;
       locked_track[i] = '{0, 0, 0.0};
       request_track[i] = '{0, 0, 0.0};
       acknowledge_track[i] = '{0, 0, 0.0};
@@ -707,13 +720,17 @@ module ohp_tb;
       end
       if (match < 0) begin
         if (expected[i].size() > 0)
-          fail($sformatf("slice %0d delivered %h client %h marker %0d, expected %h client %h marker %0d",
-                         i, fab_block[i], fab_client[i], fab_multiframe[i], expected[i][0].block,
-                         expected[i][0].client, expected[i][0].multiframe));
+          fabric_failing[i] = fail_run(fabric_failing[i],
+              $sformatf("slice %0d delivered %h client %h marker %0d, expected %h client %h marker %0d",
+                        i, fab_block[i], fab_client[i], fab_multiframe[i], expected[i][0].block,
+                        expected[i][0].client, expected[i][0].multiframe));
         else
-          fail($sformatf("slice %0d delivered %h client %h with nothing expected", i, fab_block[i], fab_client[i]));
+          fabric_failing[i] = fail_run(fabric_failing[i],
+              $sformatf("slice %0d delivered %h client %h with nothing expected", i, fab_block[i], fab_client[i]));
         return;
       end
+      fabric_failing[i] = 0;
+      late_failing[i] = 0;
       if (match > 0) fail($sformatf("slice %0d lost %0d blocks before %h", i, match, fab_block[i]));
       for (int k = 0; k < match; k++) void'(expected[i].pop_front());
       w = expected[i].pop_front();
@@ -729,7 +746,9 @@ module ohp_tb;
       fail($sformatf("slice %0d multiframe marker %b without a valid block", i, fab_multiframe[i]));
     end
     if (!suspended[i] && expected[i].size() > 0 && real'(now_ps() - expected[i][0].index) / 1000.0 > LATENCY_LIMIT_NS * time_scale) begin
-      if (!clock_stopped[i]) fail($sformatf("slice %0d block %h not delivered within %0.1f ns", i, expected[i][0].block, LATENCY_LIMIT_NS * time_scale));
+      if (!clock_stopped[i])
+        late_failing[i] = fail_run(late_failing[i],
+            $sformatf("slice %0d block %h not delivered within %0.1f ns", i, expected[i][0].block, LATENCY_LIMIT_NS * time_scale));
       void'(expected[i].pop_front());
     end
   endfunction
@@ -761,15 +780,22 @@ module ohp_tb;
 
     if (!check_txs || suspended[i] || clock_stopped[i] || !outputs_defined || reset_low_cycles[4] > 0 || reset_high_cycles[4] < 40) return;
     if (!track_allows(locked_track[i], txs_locked[i], STATUS_WINDOW_NS * time_scale))
-      fail($sformatf("slice %0d txs locked %b, calendar lock %0d", i, txs_locked[i], locked));
+      txs_failing[i][0] = fail_run(txs_failing[i][0], $sformatf("slice %0d txs locked %b, calendar lock %0d", i, txs_locked[i], locked));
+    else txs_failing[i][0] = 0;
     if (txs_locked[i] !== 1'b0 && !track_allows(request_track[i], txs_request[i], STATUS_WINDOW_NS * time_scale))
-      fail($sformatf("slice %0d txs request %b, validated CR %0d in calendar lock %0d", i, txs_request[i], model[i].request, locked));
+      txs_failing[i][1] = fail_run(txs_failing[i][1],
+          $sformatf("slice %0d txs request %b, validated CR %0d in calendar lock %0d", i, txs_request[i], model[i].request, locked));
+    else txs_failing[i][1] = 0;
     if (txs_locked[i] !== 1'b0 && !track_allows(acknowledge_track[i], txs_acknowledge[i], STATUS_WINDOW_NS * time_scale))
-      fail($sformatf("slice %0d txs acknowledge %b, validated CA %0d in calendar lock %0d", i, txs_acknowledge[i], model[i].acknowledge, locked));
+      txs_failing[i][2] = fail_run(txs_failing[i][2],
+          $sformatf("slice %0d txs acknowledge %b, validated CA %0d in calendar lock %0d", i, txs_acknowledge[i], model[i].acknowledge, locked));
+    else txs_failing[i][2] = 0;
     if (locked && calendar_seen[i]) begin
       calendar_age[i]++;
       if (calendar_age[i] > 3 && txs_calendar[i] !== last_calendar[i])
-        fail($sformatf("slice %0d txs calendar %b, last word delivered under %0d", i, txs_calendar[i], last_calendar[i]));
+        txs_failing[i][3] = fail_run(txs_failing[i][3],
+            $sformatf("slice %0d txs calendar %b, last word delivered under %0d", i, txs_calendar[i], last_calendar[i]));
+      else txs_failing[i][3] = 0;
     end
   endfunction
 
