@@ -204,7 +204,8 @@
       "+test=port_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=scan_capture"
+      "+test=scan_capture",
+      "+test=rotation_change"
     ]
   },
   "spec": "doc/specification.rst",

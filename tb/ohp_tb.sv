@@ -641,6 +641,104 @@ module ohp_tb;
     always @(negedge lane_tick[i]) if (bench_state == PREPARED && port_mode[i / 4] === 1'b0) drive_lane(i);
   end
 
+  // port 0 after a change of r
+
+  // frame lock and the block it judges, read from inside the slices for the figure only
+  wire probe_frame_lock [4];
+  wire [65:0] probe_block [4];
+  assign probe_frame_lock[0] = dut.u_port0.g_lane[0].g_slice.u_slice.frame_lock;
+  assign probe_frame_lock[1] = dut.u_port0.g_lane[1].g_slice.u_slice.frame_lock;
+  assign probe_frame_lock[2] = dut.u_port0.g_lane[2].g_slice.u_slice.frame_lock;
+  assign probe_frame_lock[3] = dut.u_port0.g_lane[3].g_slice.u_slice.frame_lock;
+  assign probe_block[0] = dut.u_port0.g_lane[0].g_slice.u_slice.classified_block;
+  assign probe_block[1] = dut.u_port0.g_lane[1].g_slice.u_slice.classified_block;
+  assign probe_block[2] = dut.u_port0.g_lane[2].g_slice.u_slice.classified_block;
+  assign probe_block[3] = dut.u_port0.g_lane[3].g_slice.u_slice.classified_block;
+
+  localparam longint NOT_SEEN = -1000000;
+
+  bit watch_frame_lock;
+  bit watched_lock [4];
+  block_t watched_block [4];
+  longint lock_lost_block [4];
+  bit lane_clients;
+  longint lane_clients_from_ps;
+  longint client_blocks;
+  longint foreign_blocks;
+  longint foreign_count [4];
+  bit calendar_dropped [4];
+  int calendar_return_frame [4];
+  int source_after [4];
+
+  initial begin
+    watch_frame_lock = 0;
+    lane_clients = 0;
+    lane_clients_from_ps = 0;
+    client_blocks = 0;
+    foreign_blocks = 0;
+    for (int k = 0; k < 4; k++) begin
+      watched_lock[k] = 0;
+      watched_block[k] = '0;
+      lock_lost_block[k] = NOT_SEEN;
+      foreign_count[k] = 0;
+      calendar_dropped[k] = 0;
+      calendar_return_frame[k] = -1;
+      source_after[k] = k;
+    end
+  end
+
+  // the block that ends frame lock is the one judged in the last cycle with frame lock set
+  always @(negedge port_tick[0]) if (bench_state == PREPARED && watch_frame_lock) begin
+    for (int k = 0; k < 4; k++) begin
+      if (watched_lock[k] && probe_frame_lock[k] === 1'b0 && lock_lost_block[k] == NOT_SEEN && phy_lock_block >= 0 &&
+          pin_block_index.exists(watched_block[k]))
+        lock_lost_block[k] = pin_block_index[watched_block[k]] - phy_lock_block;
+      watched_lock[k] = probe_frame_lock[k] === 1'b1;
+      watched_block[k] = probe_block[k];
+    end
+  end
+
+  function automatic string block_figure(longint value);
+    return (value == NOT_SEEN) ? "none" : $sformatf("%0d", value);
+  endfunction
+
+  function automatic int sending_lane(block_t b);
+    for (int lane = 0; lane < 4; lane++) if (block_time[lane].exists(b)) return lane;
+    return -1;
+  endfunction
+
+  // lane j sends generator j, so its calendars are those of generator j
+  function automatic int calendar_lane(logic [15:0] client);
+    for (int lane = 0; lane < 4; lane++)
+      for (int s = 0; s < SLOTS; s++)
+        if (generator[lane].calendar[0][s] == client || generator[lane].calendar[1][s] == client) return lane;
+    return -1;
+  endfunction
+
+  function automatic void check_client_lane(int i);
+    int lane;
+    int owner;
+    bit counted;
+    if (fab_valid[i] !== 1'b1) return;
+    lane = sending_lane(fab_block[i]);
+    owner = calendar_lane(fab_client[i]);
+    counted = lane_clients_from_ps > 0 && now_ps() >= lane_clients_from_ps;
+    if (counted) client_blocks++;
+    if (lane == owner) return;
+    if (counted) foreign_blocks++;
+    foreign_count[i]++;
+    if (foreign_count[i] == 1)
+      fail($sformatf("slice %0d delivered %h from lane %0d with client %h of lane %0d's calendar", i, fab_block[i], lane, fab_client[i], owner));
+    else errors++;
+  endfunction
+
+  function automatic void track_calendar_return(int i);
+    if (lane_clients_from_ps == 0 || now_ps() < lane_clients_from_ps) return;
+    if (txs_locked[i] === 1'b0) calendar_dropped[i] = 1;
+    else if (txs_locked[i] === 1'b1 && calendar_dropped[i] && calendar_return_frame[i] < 0)
+      calendar_return_frame[i] = generator[source_after[i]].absolute_frame();
+  endfunction
+
   // core clock checks
 
   function automatic track_t track_update(track_t t, bit value);
@@ -964,6 +1062,12 @@ module ohp_tb;
       move_words(i);
       check_fabric(i);
       check_status(i);
+    end
+    if (lane_clients) begin
+      for (int i = 0; i < 4; i++) begin
+        check_client_lane(i);
+        track_calendar_return(i);
+      end
     end
     check_management();
     if (window_armed) begin
@@ -2640,6 +2744,122 @@ module ohp_tb;
     if (delivered_management_blocks == 0) fail("no management block delivered in scan capture");
   endtask
 
+  // the far end renumbers the instances of port 0, while each lane keeps its positions,
+  // calendars, C, CR and CA
+  task automatic run_rotation_change();
+    bit mode400 [4];
+    logic [1:0] first;
+    logic [1:0] second;
+    logic [31:0] data;
+    int lock_events;
+    int moved_frame;
+    int earliest_frame;
+    bit frame_low [4];
+    bit all_low;
+    bit all_back;
+    real started;
+    mode400 = '{1, 0, 0, 0};
+    first = 2'd1;
+    second = 2'd3;
+    record_blocks = 1;
+    for (int j = 0; j < 4; j++) begin
+      generator[j].instance_field = 8'((j - int'(first)) & 3);
+      generator[j].c = 1'(j % 2);
+      queue_traffic(j, 40);
+    end
+    power_up(mode400);
+    start_port(0);
+    lane_clients = 1;
+    wait_calendar_lock(0, 3, 4000.0);
+    for (int k = 0; k < 4; k++) expect_model_lock(k, 1, 1, 1);
+    expect_port_status(0, 1, first, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_slice_status(k);
+      expect_slice_ids(k, 8'(k), generator[(k + int'(first)) % 4].group_number);
+      clear_counters(k);
+    end
+    #(2.0 * FRAME_NS);
+
+    // new instance numbers from the next block 1 on
+    lock_events = phy[0].lock_events;
+    phy_lock_block = -1;
+    watch_frame_lock = 1;
+    for (int k = 0; k < 4; k++) source_after[k] = (k + int'(second)) % 4;
+    for (int j = 0; j < 4; j++) generator[j].instance_field = 8'((j - int'(second)) & 3);
+    started = now_ns();
+    while (phy[0].lock_events == lock_events && now_ns() - started < 8.0 * FRAME_NS) @(negedge core_tick);
+    if (phy[0].lock_events == lock_events || phy[0].rotation != second)
+      fail($sformatf("reference PHY lock of port 0 not regained at rotation %0d", second));
+    lane_clients_from_ps = now_ps();
+    moved_frame = generator[0].absolute_frame();
+    note($sformatf("port 0 PHY lock regained at rotation %0d in frame %0d", second, moved_frame));
+
+    // frame lock must read 0 before the slices lock again on their new lanes
+    for (int k = 0; k < 4; k++) frame_low[k] = 0;
+    all_low = 0;
+    while (!all_low && now_ns() - started < 8.0 * FRAME_NS + 2.0 * FRAME_NS) begin
+      all_low = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (frame_low[k]) continue;
+        ring_read(slice_address(k, SLICE_STATUS), data);
+        if (data[0] === 1'b0) frame_low[k] = 1;
+        else all_low = 0;
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      if (!frame_low[k]) fail($sformatf("slice %0d SLICE_STATUS frame lock never read 0 after the change to rotation %0d", k, second));
+
+    // locked again, with one lock loss each
+    #(3.0 * FRAME_NS);
+    expect_port_status(0, 1, second, 1);
+    for (int k = 0; k < 4; k++) begin
+      if (!model[k].frame_locked || model[k].lock_loss_events - loss_base[k] != 1)
+        fail($sformatf("reference model of slice %0d in frame lock %0d with %0d lock losses after the change of r", k,
+                       model[k].frame_locked, model[k].lock_loss_events - loss_base[k]));
+      expect_register(slice_address(k, SLICE_LOCK_LOSSES), 32'd1, $sformatf("slice %0d LOCK_LOSSES after the change of r", k));
+      expect_register(slice_address(k, SLICE_CRC_ERRORS), 32'(model[k].crc_error_events - crc_base[k]), $sformatf("slice %0d CRC_ERRORS", k));
+      expect_slice_status(k);
+      expect_slice_ids(k, 8'(k), generator[source_after[k]].group_number);
+    end
+
+    // calendar lock needs frames 0 to 19 of a multiframe that the new lane starts after the relock
+    earliest_frame = FRAMES * ((moved_frame + 3 + FRAMES - 1) / FRAMES) + SLOTS - 1;
+    started = now_ns();
+    all_back = 0;
+    while (!all_back && now_ns() - started < 60.0 * FRAME_NS) begin
+      @(negedge core_tick);
+      all_back = 1;
+      for (int k = 0; k < 4; k++) if (calendar_return_frame[k] < 0) all_back = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!calendar_dropped[k])
+        fail($sformatf("slice %0d kept calendar lock through the change of r", k));
+      else if (calendar_return_frame[k] < 0)
+        fail($sformatf("slice %0d did not regain calendar lock", k));
+      else if (calendar_return_frame[k] < earliest_frame)
+        fail($sformatf("slice %0d regained calendar lock in frame %0d, before frame %0d of lane %0d", k,
+                       calendar_return_frame[k], earliest_frame, source_after[k]));
+      else
+        note($sformatf("slice %0d regained calendar lock in frame %0d of lane %0d", k, calendar_return_frame[k], source_after[k]));
+    end
+    for (int k = 0; k < 4; k++) expect_model_lock(k, 1, 1, 1);
+    #(4.0 * FRAME_NS);
+    for (int k = 0; k < 4; k++) begin
+      expect_slice_status(k);
+      expect_counters(k);
+    end
+    drain(100.0);
+    final_checks();
+
+    $display("FIGURE lock_loss_block_after_phy_lock %s %s %s %s", block_figure(lock_lost_block[0]),
+             block_figure(lock_lost_block[1]), block_figure(lock_lost_block[2]), block_figure(lock_lost_block[3]));
+    $display("FIGURE foreign_client_blocks %0d of %0d", foreign_blocks, client_blocks);
+    for (int k = 0; k < 4; k++)
+      if (foreign_count[k] > 0)
+        fail($sformatf("slice %0d delivered %0d data blocks with a client of another lane's calendar", k, foreign_count[k]));
+    if (client_blocks == 0) fail("no data block delivered after the change of r");
+  endtask
+
   task automatic run_test(string name);
     note($sformatf("run %s", name));
     case (name)
@@ -2655,6 +2875,7 @@ module ohp_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "scan_capture": run_scan_capture();
+      "rotation_change": run_rotation_change();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
