@@ -205,7 +205,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=scan_capture",
-      "+test=rotation_change"
+      "+test=rotation_change",
+      "+test=group_number"
     ]
   },
   "spec": "doc/specification.rst",

@@ -134,6 +134,7 @@ package ohp_model_pkg;
     bit remote_fault;
     logic [19:0] group_number;
     logic [7:0] instance_number;
+    logic [19:0] matched_group;
 
     bit marker_pending;
     bit switched_pending;
@@ -156,6 +157,7 @@ package ohp_model_pkg;
       reset();
       crc_errors = 0;
       lock_losses = 0;
+      matched_group = '0;
     endfunction
 
     function void set_rounds(int rounds_value);
@@ -345,6 +347,7 @@ package ohp_model_pkg;
     function void push(block_t b, bit arm, longint index);
       int overhead;
       int offset;
+      if (is_overhead1(b)) matched_group = b[31:12];
       if (!frame_locked) begin
         if (candidate) begin
           position++;

@@ -40,6 +40,12 @@ package ohp_stream_pkg;
     bit slip [int];
     bit slip_taken;
 
+    // a data position that matches overhead block 1, gap blocks after block 1 of one frame
+    int echo_frame;
+    int echo_gap;
+    logic [19:0] echo_group;
+    bit echo_sent;
+
     block_t management [$];
     bit message_open;
     bit control_mix;
@@ -71,6 +77,8 @@ package ohp_stream_pkg;
       control_mix = 1;
       message_open = 0;
       slip_taken = 0;
+      echo_frame = -1;
+      echo_sent = 0;
       offered_data = 0;
       offered_overhead = 0;
       offered_management = 0;
@@ -119,6 +127,25 @@ package ohp_stream_pkg;
 
     function void queue_message(block_t blocks [$]);
       foreach (blocks[k]) management.push_back(blocks[k]);
+    endfunction
+
+    function void plan_echo(int frame_value, int gap, logic [19:0] group);
+      echo_frame = frame_value;
+      echo_gap = gap;
+      echo_group = group;
+      echo_sent = 0;
+    endfunction
+
+    function block_t echo_block();
+      block_t b;
+      b = '0;
+      b[65:64] = HEADER_CONTROL;
+      b[7:0] = TYPE_OVERHEAD;
+      b[31:12] = echo_group;
+      b[35:32] = OCODE_OVERHEAD;
+      b[43:36] = instance_field;
+      b[63:44] = 20'($urandom);
+      return b;
     endfunction
 
     function block_t idle_block();
@@ -248,6 +275,11 @@ package ohp_stream_pkg;
       offset = position % spacing;
       if (offset == 0) begin
         b = overhead_block(position / spacing + 1);
+      end else if (absolute_frame() == echo_frame && position == echo_gap) begin
+        b = echo_block();
+        echo_sent = 1;
+        kind = KIND_DATA;
+        offered_data++;
       end else begin
         b = data_block();
         kind = KIND_DATA;

@@ -2860,6 +2860,42 @@ module ohp_tb;
     if (client_blocks == 0) fail("no data block delivered after the change of r");
   endtask
 
+  // a second block 1 match at a data position, gap blocks after block 1, taken by the
+  // slices of port 0 with block 1 seen in search, in confirm and twice in lock
+  task automatic run_group_number();
+    bit mode400 [4];
+    logic [31:0] data;
+    string state [4];
+    int waited;
+    mode400 = '{0, 0, 0, 0};
+    state = '{"search", "confirm", "lock", "lock"};
+    power_up(mode400);
+    for (int gap = 1; gap <= 5; gap++) begin
+      for (int k = 0; k < 4; k++) generator[k].plan_echo(START_FRAME + 1 + k, gap, 20'hE0000 + 20'(16 * gap + k));
+      start_port(0);
+      for (int k = 0; k < 4; k++) begin
+        waited = 0;
+        while (!generator[k].echo_sent && waited < 2000) begin
+          @(negedge core_tick);
+          waited++;
+        end
+        if (!generator[k].echo_sent) fail($sformatf("slice %0d second match not sent", k));
+        #40.0;
+        ring_read(slice_address(k, SLICE_IDS), data);
+        if (model[k].matched_group != generator[k].echo_group)
+          fail($sformatf("reference model of slice %0d holds group %h, the last match sent %h", k, model[k].matched_group, generator[k].echo_group));
+        note($sformatf("slice %0d block 1 group %h in %s, match %h %0d blocks later, SLICE_IDS group %h", k,
+                       generator[k].group_number, state[k], generator[k].echo_group, gap, data[27:8]));
+        if (data[27:8] !== generator[k].echo_group)
+          fail($sformatf("slice %0d SLICE_IDS group %h with a match %0d blocks after block 1 in %s, expected %h", k,
+                         data[27:8], gap, state[k], generator[k].echo_group));
+      end
+      reset_port(0);
+      #20;
+    end
+    drain(50.0);
+  endtask
+
   task automatic run_test(string name);
     note($sformatf("run %s", name));
     case (name)
@@ -2876,6 +2912,7 @@ module ohp_tb;
       "ring_reset": run_ring_reset();
       "scan_capture": run_scan_capture();
       "rotation_change": run_rotation_change();
+      "group_number": run_group_number();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
