@@ -204,7 +204,9 @@
       "+test=port_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=scan_capture"
+      "+test=scan_capture",
+      "+test=rotation_change",
+      "+test=group_number"
     ]
   },
   "spec": "doc/specification.rst",

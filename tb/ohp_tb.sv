@@ -380,6 +380,13 @@ module ohp_tb;
     $display("%0.3f ns: %s", $realtime, message);
   endfunction
 
+  // one line for each run of failing cycles or words, while every failure still counts
+  function automatic bit fail_run(bit running, string message);
+    if (running) errors++;
+    else fail(message);
+    return 1;
+  endfunction
+
   // stimulus and reference state
 
   stream_generator generator [16];
@@ -401,10 +408,16 @@ module ohp_tb;
   longint suspended_before_ps;
   bit record_blocks;
   longint block_time [16][block_t];
+  longint pin_blocks;
+  longint pin_block_index [block_t];
+  longint phy_lock_block;
   bit calendar_seen [16];
   bit last_calendar [16];
   int calendar_age [16];
   bit last_model_locked [16];
+  bit fabric_failing [16];
+  bit late_failing [16];
+  bit txs_failing [16][4];
   track_t locked_track [16];
   track_t request_track [16];
   track_t acknowledge_track [16];
@@ -478,6 +491,9 @@ module ohp_tb;
       last_calendar[i] = 0;
       calendar_age[i] = 0;
       last_model_locked[i] = 0;
+      fabric_failing[i] = 0;
+      late_failing[i] = 0;
+      for (int k = 0; k < 4; k++) txs_failing[i][k] = 0;
       locked_track[i] = '{0, 0, 0.0};
       request_track[i] = '{0, 0, 0.0};
       acknowledge_track[i] = '{0, 0, 0.0};
@@ -525,6 +541,8 @@ module ohp_tb;
     suspended_since_ps = 0;
     suspended_before_ps = 0;
     record_blocks = 0;
+    pin_blocks = 0;
+    phy_lock_block = -1;
     window_armed = 0;
     window_open = 0;
     window_start_ps = 0;
@@ -588,10 +606,20 @@ module ohp_tb;
       lane_value[4 * p + j] = lanes[j];
       remember(4 * p + j, lanes[j], time_ps);
     end
+    if (p == 0 && record_blocks) for (int j = 0; j < 4; j++) pin_block_index[lanes[j]] = pin_blocks;
     if (port_reset_n[p]) begin
-      for (int k = 0; k < 4; k++) model[4 * p + k].push(lanes[phy[p].source_lane(k)], model_arm[4 * p + k], time_ps);
+      bit moved;
+      int lock_events;
+      moved = phy[p].advance();
+      for (int k = 0; k < 4; k++) begin
+        if (moved) model[4 * p + k].move(time_ps);
+        model[4 * p + k].push(lanes[phy[p].source_lane(k)], model_arm[4 * p + k], time_ps);
+      end
+      lock_events = phy[p].lock_events;
       phy[p].push(lanes);
+      if (p == 0 && phy[p].lock_events != lock_events) phy_lock_block = pin_blocks;
     end
+    if (p == 0) pin_blocks++;
   endfunction
 
   function automatic void drive_lane(int i);
@@ -612,6 +640,104 @@ module ohp_tb;
   for (genvar i = 0; i < 16; i++) begin : lane_drivers
     always @(negedge lane_tick[i]) if (bench_state == PREPARED && port_mode[i / 4] === 1'b0) drive_lane(i);
   end
+
+  // port 0 after a change of r
+
+  // frame lock and the block it judges, read from inside the slices for the figure only
+  wire probe_frame_lock [4];
+  wire [65:0] probe_block [4];
+  assign probe_frame_lock[0] = dut.u_port0.g_lane[0].g_slice.u_slice.frame_lock;
+  assign probe_frame_lock[1] = dut.u_port0.g_lane[1].g_slice.u_slice.frame_lock;
+  assign probe_frame_lock[2] = dut.u_port0.g_lane[2].g_slice.u_slice.frame_lock;
+  assign probe_frame_lock[3] = dut.u_port0.g_lane[3].g_slice.u_slice.frame_lock;
+  assign probe_block[0] = dut.u_port0.g_lane[0].g_slice.u_slice.classified_block;
+  assign probe_block[1] = dut.u_port0.g_lane[1].g_slice.u_slice.classified_block;
+  assign probe_block[2] = dut.u_port0.g_lane[2].g_slice.u_slice.classified_block;
+  assign probe_block[3] = dut.u_port0.g_lane[3].g_slice.u_slice.classified_block;
+
+  localparam longint NOT_SEEN = -1000000;
+
+  bit watch_frame_lock;
+  bit watched_lock [4];
+  block_t watched_block [4];
+  longint lock_lost_block [4];
+  bit lane_clients;
+  longint lane_clients_from_ps;
+  longint client_blocks;
+  longint foreign_blocks;
+  longint foreign_count [4];
+  bit calendar_dropped [4];
+  int calendar_return_frame [4];
+  int source_after [4];
+
+  initial begin
+    watch_frame_lock = 0;
+    lane_clients = 0;
+    lane_clients_from_ps = 0;
+    client_blocks = 0;
+    foreign_blocks = 0;
+    for (int k = 0; k < 4; k++) begin
+      watched_lock[k] = 0;
+      watched_block[k] = '0;
+      lock_lost_block[k] = NOT_SEEN;
+      foreign_count[k] = 0;
+      calendar_dropped[k] = 0;
+      calendar_return_frame[k] = -1;
+      source_after[k] = k;
+    end
+  end
+
+  // the block that ends frame lock is the one judged in the last cycle with frame lock set
+  always @(negedge port_tick[0]) if (bench_state == PREPARED && watch_frame_lock) begin
+    for (int k = 0; k < 4; k++) begin
+      if (watched_lock[k] && probe_frame_lock[k] === 1'b0 && lock_lost_block[k] == NOT_SEEN && phy_lock_block >= 0 &&
+          pin_block_index.exists(watched_block[k]))
+        lock_lost_block[k] = pin_block_index[watched_block[k]] - phy_lock_block;
+      watched_lock[k] = probe_frame_lock[k] === 1'b1;
+      watched_block[k] = probe_block[k];
+    end
+  end
+
+  function automatic string block_figure(longint value);
+    return (value == NOT_SEEN) ? "none" : $sformatf("%0d", value);
+  endfunction
+
+  function automatic int sending_lane(block_t b);
+    for (int lane = 0; lane < 4; lane++) if (block_time[lane].exists(b)) return lane;
+    return -1;
+  endfunction
+
+  // lane j sends generator j, so its calendars are those of generator j
+  function automatic int calendar_lane(logic [15:0] client);
+    for (int lane = 0; lane < 4; lane++)
+      for (int s = 0; s < SLOTS; s++)
+        if (generator[lane].calendar[0][s] == client || generator[lane].calendar[1][s] == client) return lane;
+    return -1;
+  endfunction
+
+  function automatic void check_client_lane(int i);
+    int lane;
+    int owner;
+    bit counted;
+    if (fab_valid[i] !== 1'b1) return;
+    lane = sending_lane(fab_block[i]);
+    owner = calendar_lane(fab_client[i]);
+    counted = lane_clients_from_ps > 0 && now_ps() >= lane_clients_from_ps;
+    if (counted) client_blocks++;
+    if (lane == owner) return;
+    if (counted) foreign_blocks++;
+    foreign_count[i]++;
+    if (foreign_count[i] == 1)
+      fail($sformatf("slice %0d delivered %h from lane %0d with client %h of lane %0d's calendar", i, fab_block[i], lane, fab_client[i], owner));
+    else errors++;
+  endfunction
+
+  function automatic void track_calendar_return(int i);
+    if (lane_clients_from_ps == 0 || now_ps() < lane_clients_from_ps) return;
+    if (txs_locked[i] === 1'b0) calendar_dropped[i] = 1;
+    else if (txs_locked[i] === 1'b1 && calendar_dropped[i] && calendar_return_frame[i] < 0)
+      calendar_return_frame[i] = generator[source_after[i]].absolute_frame();
+  endfunction
 
   // core clock checks
 
@@ -692,13 +818,17 @@ module ohp_tb;
       end
       if (match < 0) begin
         if (expected[i].size() > 0)
-          fail($sformatf("slice %0d delivered %h client %h marker %0d, expected %h client %h marker %0d",
-                         i, fab_block[i], fab_client[i], fab_multiframe[i], expected[i][0].block,
-                         expected[i][0].client, expected[i][0].multiframe));
+          fabric_failing[i] = fail_run(fabric_failing[i],
+              $sformatf("slice %0d delivered %h client %h marker %0d, expected %h client %h marker %0d",
+                        i, fab_block[i], fab_client[i], fab_multiframe[i], expected[i][0].block,
+                        expected[i][0].client, expected[i][0].multiframe));
         else
-          fail($sformatf("slice %0d delivered %h client %h with nothing expected", i, fab_block[i], fab_client[i]));
+          fabric_failing[i] = fail_run(fabric_failing[i],
+              $sformatf("slice %0d delivered %h client %h with nothing expected", i, fab_block[i], fab_client[i]));
         return;
       end
+      fabric_failing[i] = 0;
+      late_failing[i] = 0;
       if (match > 0) fail($sformatf("slice %0d lost %0d blocks before %h", i, match, fab_block[i]));
       for (int k = 0; k < match; k++) void'(expected[i].pop_front());
       w = expected[i].pop_front();
@@ -714,7 +844,9 @@ module ohp_tb;
       fail($sformatf("slice %0d multiframe marker %b without a valid block", i, fab_multiframe[i]));
     end
     if (!suspended[i] && expected[i].size() > 0 && real'(now_ps() - expected[i][0].index) / 1000.0 > LATENCY_LIMIT_NS * time_scale) begin
-      if (!clock_stopped[i]) fail($sformatf("slice %0d block %h not delivered within %0.1f ns", i, expected[i][0].block, LATENCY_LIMIT_NS * time_scale));
+      if (!clock_stopped[i])
+        late_failing[i] = fail_run(late_failing[i],
+            $sformatf("slice %0d block %h not delivered within %0.1f ns", i, expected[i][0].block, LATENCY_LIMIT_NS * time_scale));
       void'(expected[i].pop_front());
     end
   endfunction
@@ -746,15 +878,22 @@ module ohp_tb;
 
     if (!check_txs || suspended[i] || clock_stopped[i] || !outputs_defined || reset_low_cycles[4] > 0 || reset_high_cycles[4] < 40) return;
     if (!track_allows(locked_track[i], txs_locked[i], STATUS_WINDOW_NS * time_scale))
-      fail($sformatf("slice %0d txs locked %b, calendar lock %0d", i, txs_locked[i], locked));
+      txs_failing[i][0] = fail_run(txs_failing[i][0], $sformatf("slice %0d txs locked %b, calendar lock %0d", i, txs_locked[i], locked));
+    else txs_failing[i][0] = 0;
     if (txs_locked[i] !== 1'b0 && !track_allows(request_track[i], txs_request[i], STATUS_WINDOW_NS * time_scale))
-      fail($sformatf("slice %0d txs request %b, validated CR %0d in calendar lock %0d", i, txs_request[i], model[i].request, locked));
+      txs_failing[i][1] = fail_run(txs_failing[i][1],
+          $sformatf("slice %0d txs request %b, validated CR %0d in calendar lock %0d", i, txs_request[i], model[i].request, locked));
+    else txs_failing[i][1] = 0;
     if (txs_locked[i] !== 1'b0 && !track_allows(acknowledge_track[i], txs_acknowledge[i], STATUS_WINDOW_NS * time_scale))
-      fail($sformatf("slice %0d txs acknowledge %b, validated CA %0d in calendar lock %0d", i, txs_acknowledge[i], model[i].acknowledge, locked));
+      txs_failing[i][2] = fail_run(txs_failing[i][2],
+          $sformatf("slice %0d txs acknowledge %b, validated CA %0d in calendar lock %0d", i, txs_acknowledge[i], model[i].acknowledge, locked));
+    else txs_failing[i][2] = 0;
     if (locked && calendar_seen[i]) begin
       calendar_age[i]++;
       if (calendar_age[i] > 3 && txs_calendar[i] !== last_calendar[i])
-        fail($sformatf("slice %0d txs calendar %b, last word delivered under %0d", i, txs_calendar[i], last_calendar[i]));
+        txs_failing[i][3] = fail_run(txs_failing[i][3],
+            $sformatf("slice %0d txs calendar %b, last word delivered under %0d", i, txs_calendar[i], last_calendar[i]));
+      else txs_failing[i][3] = 0;
     end
   endfunction
 
@@ -923,6 +1062,12 @@ module ohp_tb;
       move_words(i);
       check_fabric(i);
       check_status(i);
+    end
+    if (lane_clients) begin
+      for (int i = 0; i < 4; i++) begin
+        check_client_lane(i);
+        track_calendar_return(i);
+      end
     end
     check_management();
     if (window_armed) begin
@@ -1476,7 +1621,9 @@ module ohp_tb;
     end
     power_up(mode400);
     for (int p = 0; p < 4; p++) start_port(p);
-    wait_all_frames(START_FRAME + 2);
+
+    // ports 1 to 3 lose their first candidate when PHY lock sets r, so they lock a frame later
+    wait_all_frames(START_FRAME + 3);
     for (int i = 0; i < 16; i++) expect_model_lock(i, 1, 0, 0);
     for (int p = 0; p < 4; p++) begin
       if (!phy[p].locked || phy[p].rotation != transmit_rotation[p]) fail($sformatf("reference PHY lock of port %0d not at rotation %0d", p, p));
@@ -2573,7 +2720,9 @@ module ohp_tb;
     transmit_rotation[2] = 2;
     transmit_rotation[3] = 1;
     for (int i = 0; i < 16; i++) begin
-      lane_start_frame[i] = START_FRAME + 1;
+      // the 400G slices lose their first candidate when PHY lock sets r, so their lanes start
+      // a frame earlier to reach multiframe lock at the same boundary
+      lane_start_frame[i] = (i >= 8) ? START_FRAME : START_FRAME + 1;
       generator[i].shuffle_calendars();
       generator[i].c = 1'(i % 3 == 0);
       if (i >= 8) generator[i].instance_field = 8'(i % 4);
@@ -2595,6 +2744,158 @@ module ohp_tb;
     if (delivered_management_blocks == 0) fail("no management block delivered in scan capture");
   endtask
 
+  // the far end renumbers the instances of port 0, while each lane keeps its positions,
+  // calendars, C, CR and CA
+  task automatic run_rotation_change();
+    bit mode400 [4];
+    logic [1:0] first;
+    logic [1:0] second;
+    logic [31:0] data;
+    int lock_events;
+    int moved_frame;
+    int earliest_frame;
+    bit frame_low [4];
+    bit all_low;
+    bit all_back;
+    real started;
+    mode400 = '{1, 0, 0, 0};
+    first = 2'd1;
+    second = 2'd3;
+    record_blocks = 1;
+    for (int j = 0; j < 4; j++) begin
+      generator[j].instance_field = 8'((j - int'(first)) & 3);
+      generator[j].c = 1'(j % 2);
+      queue_traffic(j, 40);
+    end
+    power_up(mode400);
+    start_port(0);
+    lane_clients = 1;
+    wait_calendar_lock(0, 3, 4000.0);
+    for (int k = 0; k < 4; k++) expect_model_lock(k, 1, 1, 1);
+    expect_port_status(0, 1, first, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_slice_status(k);
+      expect_slice_ids(k, 8'(k), generator[(k + int'(first)) % 4].group_number);
+      clear_counters(k);
+    end
+    #(2.0 * FRAME_NS);
+
+    // new instance numbers from the next block 1 on
+    lock_events = phy[0].lock_events;
+    phy_lock_block = -1;
+    watch_frame_lock = 1;
+    for (int k = 0; k < 4; k++) source_after[k] = (k + int'(second)) % 4;
+    for (int j = 0; j < 4; j++) generator[j].instance_field = 8'((j - int'(second)) & 3);
+    started = now_ns();
+    while (phy[0].lock_events == lock_events && now_ns() - started < 8.0 * FRAME_NS) @(negedge core_tick);
+    if (phy[0].lock_events == lock_events || phy[0].rotation != second)
+      fail($sformatf("reference PHY lock of port 0 not regained at rotation %0d", second));
+    lane_clients_from_ps = now_ps();
+    moved_frame = generator[0].absolute_frame();
+    note($sformatf("port 0 PHY lock regained at rotation %0d in frame %0d", second, moved_frame));
+
+    // frame lock must read 0 before the slices lock again on their new lanes
+    for (int k = 0; k < 4; k++) frame_low[k] = 0;
+    all_low = 0;
+    while (!all_low && now_ns() - started < 8.0 * FRAME_NS + 2.0 * FRAME_NS) begin
+      all_low = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (frame_low[k]) continue;
+        ring_read(slice_address(k, SLICE_STATUS), data);
+        if (data[0] === 1'b0) frame_low[k] = 1;
+        else all_low = 0;
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      if (!frame_low[k]) fail($sformatf("slice %0d SLICE_STATUS frame lock never read 0 after the change to rotation %0d", k, second));
+
+    // locked again, with one lock loss each
+    #(3.0 * FRAME_NS);
+    expect_port_status(0, 1, second, 1);
+    for (int k = 0; k < 4; k++) begin
+      if (!model[k].frame_locked || model[k].lock_loss_events - loss_base[k] != 1)
+        fail($sformatf("reference model of slice %0d in frame lock %0d with %0d lock losses after the change of r", k,
+                       model[k].frame_locked, model[k].lock_loss_events - loss_base[k]));
+      expect_register(slice_address(k, SLICE_LOCK_LOSSES), 32'd1, $sformatf("slice %0d LOCK_LOSSES after the change of r", k));
+      expect_register(slice_address(k, SLICE_CRC_ERRORS), 32'(model[k].crc_error_events - crc_base[k]), $sformatf("slice %0d CRC_ERRORS", k));
+      expect_slice_status(k);
+      expect_slice_ids(k, 8'(k), generator[source_after[k]].group_number);
+    end
+
+    // calendar lock needs frames 0 to 19 of a multiframe that the new lane starts after the relock
+    earliest_frame = FRAMES * ((moved_frame + 3 + FRAMES - 1) / FRAMES) + SLOTS - 1;
+    started = now_ns();
+    all_back = 0;
+    while (!all_back && now_ns() - started < 60.0 * FRAME_NS) begin
+      @(negedge core_tick);
+      all_back = 1;
+      for (int k = 0; k < 4; k++) if (calendar_return_frame[k] < 0) all_back = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!calendar_dropped[k])
+        fail($sformatf("slice %0d kept calendar lock through the change of r", k));
+      else if (calendar_return_frame[k] < 0)
+        fail($sformatf("slice %0d did not regain calendar lock", k));
+      else if (calendar_return_frame[k] < earliest_frame)
+        fail($sformatf("slice %0d regained calendar lock in frame %0d, before frame %0d of lane %0d", k,
+                       calendar_return_frame[k], earliest_frame, source_after[k]));
+      else
+        note($sformatf("slice %0d regained calendar lock in frame %0d of lane %0d", k, calendar_return_frame[k], source_after[k]));
+    end
+    for (int k = 0; k < 4; k++) expect_model_lock(k, 1, 1, 1);
+    #(4.0 * FRAME_NS);
+    for (int k = 0; k < 4; k++) begin
+      expect_slice_status(k);
+      expect_counters(k);
+    end
+    drain(100.0);
+    final_checks();
+
+    $display("FIGURE lock_loss_block_after_phy_lock %s %s %s %s", block_figure(lock_lost_block[0]),
+             block_figure(lock_lost_block[1]), block_figure(lock_lost_block[2]), block_figure(lock_lost_block[3]));
+    $display("FIGURE foreign_client_blocks %0d of %0d", foreign_blocks, client_blocks);
+    for (int k = 0; k < 4; k++)
+      if (foreign_count[k] > 0)
+        fail($sformatf("slice %0d delivered %0d data blocks with a client of another lane's calendar", k, foreign_count[k]));
+    if (client_blocks == 0) fail("no data block delivered after the change of r");
+  endtask
+
+  // a second block 1 match at a data position, gap blocks after block 1, taken by the
+  // slices of port 0 with block 1 seen in search, in confirm and twice in lock
+  task automatic run_group_number();
+    bit mode400 [4];
+    logic [31:0] data;
+    string state [4];
+    int waited;
+    mode400 = '{0, 0, 0, 0};
+    state = '{"search", "confirm", "lock", "lock"};
+    power_up(mode400);
+    for (int gap = 1; gap <= 5; gap++) begin
+      for (int k = 0; k < 4; k++) generator[k].plan_echo(START_FRAME + 1 + k, gap, 20'hE0000 + 20'(16 * gap + k));
+      start_port(0);
+      for (int k = 0; k < 4; k++) begin
+        waited = 0;
+        while (!generator[k].echo_sent && waited < 2000) begin
+          @(negedge core_tick);
+          waited++;
+        end
+        if (!generator[k].echo_sent) fail($sformatf("slice %0d second match not sent", k));
+        #40.0;
+        ring_read(slice_address(k, SLICE_IDS), data);
+        if (model[k].matched_group != generator[k].echo_group)
+          fail($sformatf("reference model of slice %0d holds group %h, the last match sent %h", k, model[k].matched_group, generator[k].echo_group));
+        note($sformatf("slice %0d block 1 group %h in %s, match %h %0d blocks later, SLICE_IDS group %h", k,
+                       generator[k].group_number, state[k], generator[k].echo_group, gap, data[27:8]));
+        if (data[27:8] !== generator[k].echo_group)
+          fail($sformatf("slice %0d SLICE_IDS group %h with a match %0d blocks after block 1 in %s, expected %h", k,
+                         data[27:8], gap, state[k], generator[k].echo_group));
+      end
+      reset_port(0);
+      #20;
+    end
+    drain(50.0);
+  endtask
+
   task automatic run_test(string name);
     note($sformatf("run %s", name));
     case (name)
@@ -2610,6 +2911,8 @@ module ohp_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "scan_capture": run_scan_capture();
+      "rotation_change": run_rotation_change();
+      "group_number": run_group_number();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
