@@ -13,10 +13,10 @@ all: top-out
 # the partition's layout from the place-and-route include and the top's from its own
 -include tools/tools.mk
 include tools/pnr.mk
-include flow/ohp_top/top.mk flow/eco1/eco1.mk flow/handoff.mk
+include flow/ohp_top/top.mk flow/handoff.mk
 include tools/scan_shift.mk tools/reset_x.mk tools/flat.mk tools/clock_mux.mk tools/slice_clock_phase.mk tools/latency.mk
-include scripts/ir_sum.mk scripts/view_accuracy.mk scripts/eco1.mk
-include tools/keepout.mk tools/eco1.mk
+include scripts/ir_sum.mk scripts/view_accuracy.mk scripts/bench_repair.mk
+include tools/keepout.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module ohp_top scripts/lint_kit.vlt \
@@ -39,24 +39,9 @@ top-check: $(TOP_RESULTS)/$(TOP_PLACED).def
 	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	python3 scripts/check_slvt.py $<
 
-# the ECO's routed top against the same targets, the keep-out's wiring among them
-.PHONY: top-check-eco1
-top-check-eco1: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.def
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(TOP_ECO_RESULTS)/6_final.odb CHECK_PENDING=$(CURDIR)/signoff/pending CHECK_ROUTED=1
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan_top \
-	  CHECK_DB=$(TOP_ECO_RESULTS)/6_final.odb CHECK_PENDING=$(CURDIR)/signoff/pending
-	python3 scripts/check_slvt.py $(TOP_ECO_RESULTS)/6_final.def
-
-# spare cells of each placed level, with the faults that their check must catch, and of the ECO
-# top, whose used spares are judged as used and the untouched groups for their spread
-ifeq ($(TOP_RELEASE),1.1)
+# spare cells of each placed level, with the faults that their check must catch
 TOP_SPARE_DB = $(TOP_RESULTS)/$(TOP_PLACED).odb
 TOP_SPARE_USED =
-else
-TOP_SPARE_DB = $(TOP_OUT)/6_final.odb
-TOP_SPARE_USED = $(TOP_OUT)/eco1_spares.txt
-endif
 .PHONY: spare-check
 spare-check: $(PORT_RESULTS)/$(PORT_PLACED).odb $(TOP_SPARE_DB)
 	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_test.tcl RUN_LOG_NAME_STEM=spare_test \
@@ -65,11 +50,10 @@ spare-check: $(PORT_RESULTS)/$(PORT_PLACED).odb $(TOP_SPARE_DB)
 	  SPARE_TEST_DB=$(TOP_SPARE_DB) SPARE_TEST_CHAINS=$(TOP_OUT)/scan_chains.txt SPARE_TEST_USED=$(TOP_SPARE_USED) \
 	  SPARE_TEST_FAULTS=1
 
-checks: port-check top-check spare-check $(if $(filter 1.1,$(TOP_RELEASE)),,top-check-eco1)
+checks: port-check top-check spare-check
 
 $(PORT_RESULTS)/$(PORT_PLACED).odb: port-place
 $(TOP_RESULTS)/$(TOP_PLACED).odb: top-place
-$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.def: top-eco1
 
 # the routed databases against the flow's own gate: constraints, macros, supplies, routing and
 # slack, in the flow's own constraints and in each mode, one session each
@@ -99,11 +83,6 @@ bench-check:
 	for level in ohp_port ohp_top; do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$$level.ci || status=1; \
 	done; exit $$status
-
-# the ECO's configuration on the patched RTL and bench
-.PHONY: eco1-bench-check
-eco1-bench-check: eco1-source
-	signoff run signoff/ohp_top_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ohp_top_eco1.ci
 
 early: $(PORT_RESULTS)/$(PORT_PLACED).def $(TOP_RESULTS)/$(TOP_PLACED).def
 	status=0; \
@@ -142,29 +121,19 @@ top-congestion-map: $(TOP_RESULTS)/5_1_grt.def
 
 # every level to GDS with the project's own checks, then sign-off itself, one level at a time,
 # and the summed IR drop of both runs, going on past a failure so that every check reports
-ECO1_CHECKS := $(if $(filter 1.1,$(TOP_RELEASE)),,equivalence-final-eco1 equivalence-final-eco1-bad eco1-bench-shared)
 .PHONY: own-checks
 own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad \
-  keepout-place keepout-place-bad clock-checks $(ECO1_CHECKS)
+  keepout-place keepout-place-bad clock-checks
 
-# SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending; the
-# top is release 1.2's ECO top, and TOP_RELEASE=1.1 (make signoff-1.1) signs off release 1.1's
+# SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending
 SIGNOFF_ARGS ?=
-TOP_SIGNOFF_INPUTS := $(if $(filter 1.1,$(TOP_RELEASE)),,eco1-source eco1-synth)
-signoff: port-views top-views top-out $(TOP_SIGNOFF_INPUTS)
+signoff: port-views top-views top-out
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	signoff run signoff/ohp_port.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP_SIGNOFF_NAME).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) ir-sum || status=1; \
 	exit $$status
-
-.PHONY: signoff-1.1 signoff-1.2
-signoff-1.1:
-	$(MAKE) signoff TOP_RELEASE=1.1
-
-signoff-1.2:
-	$(MAKE) signoff TOP_RELEASE=1.2
 
 # the project's own simulations on the routed netlists: scan shift through every chain and the
 # four-state run after reset, the shift with discarded captures held at X, each with its bad inputs
@@ -190,7 +159,7 @@ clock-checks: clock-phase-checks
 # the gate of every landing, from a clean build folder
 # Three jobs at a time, so that sign-off's checks and the partition's own checks run beside the
 # top's layout, each layout at its own pinned thread count.
-CI_GATE := port-views top-final top-out top-eco1 own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check eco1-bench-check eco1-bench-shared $(filter equivalence-final-eco1%,$(ECO1_CHECKS)) clock-phase-checks
+CI_GATE := port-views top-final top-out own-simulations own-timing checks port-flow-check top-flow-check equivalence equivalence-final early bench-check bench-repair-base clock-phase-checks
 .PHONY: ci-gate
 ci-gate: $(CI_GATE)
 
@@ -198,18 +167,8 @@ ci:
 	$(MAKE) synth
 	$(MAKE) -j 3 -k ci-gate
 
-# the ECO top with its used spares circled
-ECO1_IMAGE := build/ohp_top/eco1_final.png
-.PHONY: eco1-image
-eco1-image: $(TOP_ECO_RESULTS)/6_final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(TOP_ECO_RESULTS)/6_final.def IMAGE_FILE=build/ohp_top/eco1_plain.png \
-	  openroad -no_init -exit flow/common/image.tcl > build/ohp_top/eco1_image.log 2>&1
-	python3 scripts/mark_image.py --def $(TOP_ECO_RESULTS)/6_final.def --names $(TOP_ECO_RESULTS)/eco1_spares.txt \
-	  --image build/ohp_top/eco1_plain.png --radius 40 --out $(ECO1_IMAGE)
-
 # the README's pictures, scaled down from the routed levels' images
 .PHONY: doc-images
-doc-images: images eco1-image
+doc-images: images
 	convert build/ohp_top/6_final.png -resize 480x600 doc/images/ohp_top_routed.png
 	convert build/ohp_port/6_final.png -resize 600x310 doc/images/ohp_port_routed.png
-	convert $(ECO1_IMAGE) -resize 480x600 doc/images/ohp_top_eco1.png

@@ -36,27 +36,13 @@ top-route: top-grt
 top-final: top-route
 	$(call finish_once,$(TOP_RESULTS),$(TOP_FLOW))
 
-# the top that the views, the checks and the hand-off read: release 1.2's metal-only ECO on
-# release 1.1's routed top (flow/eco1/eco1.mk), or with TOP_RELEASE=1.1 that routed top itself
-TOP_RELEASE ?= 1.2
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ohp_top/eco1
-TOP_ECO_FLOW = $(call layout_flow,$(TOP_WORK),$(TOP_ECO_RESULTS),$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_FLOW_SDC),\
-  PORT_VIEWS=$(PORT_VIEWS) PORT_GDS=$(PORT_RESULTS)/6_final.gds FLOW_VARIANT=eco1)
-ifeq ($(TOP_RELEASE),1.1)
+# the top that the views, the checks and the hand-off read
 TOP_OUT := $(TOP_RESULTS)
 TOP_OUT_FLOW = $(TOP_FLOW)
 TOP_OUT_TARGET := top-final
 TOP_OUT_STAMP := $(TOP_WORK)/inputs.sha256
 TOP_SIGNOFF_NAME := ohp_top
 TOP_VIEWS := $(TOP_WORK)/abstract
-else
-TOP_OUT := $(TOP_ECO_RESULTS)
-TOP_OUT_FLOW = $(TOP_ECO_FLOW)
-TOP_OUT_TARGET := top-eco1
-TOP_OUT_STAMP := $(TOP_ECO_RESULTS)/finished.sha256
-TOP_SIGNOFF_NAME := ohp_top_eco1
-TOP_VIEWS := $(TOP_WORK)/abstract_eco1
-endif
 
 .PHONY: top-out
 top-out: $(TOP_OUT_TARGET)
