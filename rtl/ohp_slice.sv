@@ -45,6 +45,7 @@ module ohp_slice
   logic [7:0]  overhead_index;
   logic [CALENDAR_SLOTS-1:0] slot;
   logic        frame_lock;
+  logic        frame_held;
   logic        frame_lost;
   logic        block1_position;
   logic        block2_position;
@@ -151,15 +152,18 @@ module ohp_slice
     .lock_loss      (frame_lost)
   );
 
-  assign block1_position = at_overhead & overhead_index[0];
-  assign block2_position = at_overhead & overhead_index[1];
-  assign block3_position = at_overhead & overhead_index[2];
-  assign management_position = at_overhead & (|overhead_index[7:3]);
+  // the first block from a new source lane is already out of lock and off the old frame, so
+  // that it is neither tagged from the old calendar nor taken into a message
+  assign frame_held = frame_lock & ~classified_moved;
+  assign block1_position = at_overhead & overhead_index[0] & ~classified_moved;
+  assign block2_position = at_overhead & overhead_index[1] & ~classified_moved;
+  assign block3_position = at_overhead & overhead_index[2] & ~classified_moved;
+  assign management_position = at_overhead & (|overhead_index[7:3]) & ~classified_moved;
 
   ohp_crc16 u_crc16 (
     .clk             (clk),
     .rst             (slice_reset),
-    .frame_lock      (frame_lock),
+    .frame_lock      (frame_held),
     .block1_position (block1_position),
     .block2_position (block2_position),
     .block3_position (block3_position),
@@ -172,7 +176,7 @@ module ohp_slice
   ohp_calendar u_calendar (
     .clk               (clk),
     .rst               (slice_reset),
-    .frame_lock        (frame_lock),
+    .frame_lock        (frame_held),
     .block1_position   (block1_position),
     .block2_position   (block2_position),
     .block3_position   (block3_position),
