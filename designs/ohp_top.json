@@ -204,9 +204,7 @@
       "+test=port_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=scan_capture",
-      "+test=rotation_change",
-      "+test=group_number"
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/specification.rst",

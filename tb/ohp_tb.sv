@@ -1674,6 +1674,9 @@ module ohp_tb;
     for (int step = 0; step < 24; step++)
       for (int p = 0; p < 4; p++) port_status_after_reset(p, -1.5 + 0.5 * real'(step));
     drain(50.0);
+
+    // renumbered instances on port 0
+    renumber_instances();
   endtask
 
   task automatic port_status_after_reset(int p, real delay);
@@ -2068,6 +2071,9 @@ module ohp_tb;
     drain(100.0);
     final_checks();
     for (int i = 0; i < 8; i++) expect_management_counters(i, 0);
+
+    // group number from a second match
+    match_after_block1();
   endtask
 
   // SLICE_STATUS shows arm as it stands in the core cycle of the read, so a read after a lock loss
@@ -2745,8 +2751,8 @@ module ohp_tb;
   endtask
 
   // the far end renumbers the instances of port 0, while each lane keeps its positions,
-  // calendars, C, CR and CA
-  task automatic run_rotation_change();
+  // calendars, C, CR and CA; the other ports stay in reset
+  task automatic renumber_instances();
     bit mode400 [4];
     logic [1:0] first;
     logic [1:0] second;
@@ -2758,16 +2764,26 @@ module ohp_tb;
     bit all_low;
     bit all_back;
     real started;
+
+    // the phase prints its own first mismatches, which earlier failures would otherwise use up
+    reported = 0;
+
+    // port 0 alone in 400G mode at r = 1
+    for (int p = 0; p < 4; p++) reset_port(p);
+    #20;
     mode400 = '{1, 0, 0, 0};
     first = 2'd1;
     second = 2'd3;
+    for (int p = 0; p < 4; p++) begin
+      port_mode[p] = mode400[p];
+      transmit_rotation[p] = 0;
+    end
     record_blocks = 1;
     for (int j = 0; j < 4; j++) begin
       generator[j].instance_field = 8'((j - int'(first)) & 3);
       generator[j].c = 1'(j % 2);
       queue_traffic(j, 40);
     end
-    power_up(mode400);
     start_port(0);
     lane_clients = 1;
     wait_calendar_lock(0, 3, 4000.0);
@@ -2862,14 +2878,25 @@ module ohp_tb;
 
   // a second block 1 match at a data position, gap blocks after block 1, taken by the
   // slices of port 0 with block 1 seen in search, in confirm and twice in lock
-  task automatic run_group_number();
-    bit mode400 [4];
+  task automatic match_after_block1();
     logic [31:0] data;
     string state [4];
     int waited;
-    mode400 = '{0, 0, 0, 0};
     state = '{"search", "confirm", "lock", "lock"};
-    power_up(mode400);
+    reported = 0;
+
+    // port 0 restarts without skew or scheduled faults
+    reset_port(0);
+    #20;
+    for (int k = 0; k < 4; k++) begin
+      lane_skew[k] = 0;
+      generator[k].missing_first.delete();
+      generator[k].bad_crc.delete();
+      generator[k].flipped_omf.delete();
+      generator[k].corrupt_c.delete();
+      generator[k].slip.delete();
+    end
+
     for (int gap = 1; gap <= 5; gap++) begin
       for (int k = 0; k < 4; k++) generator[k].plan_echo(START_FRAME + 1 + k, gap, 20'hE0000 + 20'(16 * gap + k));
       start_port(0);
@@ -2911,8 +2938,6 @@ module ohp_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "scan_capture": run_scan_capture();
-      "rotation_change": run_rotation_change();
-      "group_number": run_group_number();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
