@@ -1463,7 +1463,10 @@ most 12 runs that take under 40 s together.
      - all slices at full rate, each block and client checked against the
        model, throughput figure
    * - ``rotation``
-     - 400G mode with each rotation r = 0 to 3, PHY lock and instance order
+     - 400G mode with each rotation r = 0 to 3, PHY lock and instance order;
+       then port 0 alone with its instances renumbered from r = 1 to r = 3, one
+       lock loss per slice, calendar lock regained on the new lane, and the
+       client of every data block checked against its lane's calendar
    * - ``ppm``
      - 4x100G mode with lane clocks at +100 and −100 ppm and RXP asynchronous
    * - ``mode_change``
@@ -1474,7 +1477,9 @@ most 12 runs that take under 40 s together.
        checked against ``locked`` at the pins in every cycle
    * - ``crc_lock``
      - corrupted overhead, missing overhead blocks, relock, counters, a
-       corrupted C in a failed frame
+       corrupted C in a failed frame; then a second block 1 match 1 to 5
+       blocks after block 1 on port 0, whose group number ``SLICE_IDS`` must
+       show
    * - ``group``
      - agreeing and disagreeing calendar switches in a group, a relocking member;
        then groups of a 4x100G and a 400G member with CR = 1 on calendar B, one
