@@ -408,9 +408,6 @@ module ohp_tb;
   longint suspended_before_ps;
   bit record_blocks;
   longint block_time [16][block_t];
-  longint pin_blocks;
-  longint pin_block_index [block_t];
-  longint phy_lock_block;
   bit calendar_seen [16];
   bit last_calendar [16];
   int calendar_age [16];
@@ -541,8 +538,6 @@ module ohp_tb;
     suspended_since_ps = 0;
     suspended_before_ps = 0;
     record_blocks = 0;
-    pin_blocks = 0;
-    phy_lock_block = -1;
     window_armed = 0;
     window_open = 0;
     window_start_ps = 0;
@@ -606,20 +601,15 @@ module ohp_tb;
       lane_value[4 * p + j] = lanes[j];
       remember(4 * p + j, lanes[j], time_ps);
     end
-    if (p == 0 && record_blocks) for (int j = 0; j < 4; j++) pin_block_index[lanes[j]] = pin_blocks;
     if (port_reset_n[p]) begin
       bit moved;
-      int lock_events;
       moved = phy[p].advance();
       for (int k = 0; k < 4; k++) begin
         if (moved) model[4 * p + k].move(time_ps);
         model[4 * p + k].push(lanes[phy[p].source_lane(k)], model_arm[4 * p + k], time_ps);
       end
-      lock_events = phy[p].lock_events;
       phy[p].push(lanes);
-      if (p == 0 && phy[p].lock_events != lock_events) phy_lock_block = pin_blocks;
     end
-    if (p == 0) pin_blocks++;
   endfunction
 
   function automatic void drive_lane(int i);
@@ -643,24 +633,6 @@ module ohp_tb;
 
   // port 0 after a change of r
 
-  // frame lock and the block it judges, read from inside the slices for the figure only
-  wire probe_frame_lock [4];
-  wire [65:0] probe_block [4];
-  assign probe_frame_lock[0] = dut.u_port0.g_lane[0].g_slice.u_slice.frame_lock;
-  assign probe_frame_lock[1] = dut.u_port0.g_lane[1].g_slice.u_slice.frame_lock;
-  assign probe_frame_lock[2] = dut.u_port0.g_lane[2].g_slice.u_slice.frame_lock;
-  assign probe_frame_lock[3] = dut.u_port0.g_lane[3].g_slice.u_slice.frame_lock;
-  assign probe_block[0] = dut.u_port0.g_lane[0].g_slice.u_slice.classified_block;
-  assign probe_block[1] = dut.u_port0.g_lane[1].g_slice.u_slice.classified_block;
-  assign probe_block[2] = dut.u_port0.g_lane[2].g_slice.u_slice.classified_block;
-  assign probe_block[3] = dut.u_port0.g_lane[3].g_slice.u_slice.classified_block;
-
-  localparam longint NOT_SEEN = -1000000;
-
-  bit watch_frame_lock;
-  bit watched_lock [4];
-  block_t watched_block [4];
-  longint lock_lost_block [4];
   bit lane_clients;
   longint lane_clients_from_ps;
   longint client_blocks;
@@ -671,36 +643,17 @@ module ohp_tb;
   int source_after [4];
 
   initial begin
-    watch_frame_lock = 0;
     lane_clients = 0;
     lane_clients_from_ps = 0;
     client_blocks = 0;
     foreign_blocks = 0;
     for (int k = 0; k < 4; k++) begin
-      watched_lock[k] = 0;
-      watched_block[k] = '0;
-      lock_lost_block[k] = NOT_SEEN;
       foreign_count[k] = 0;
       calendar_dropped[k] = 0;
       calendar_return_frame[k] = -1;
       source_after[k] = k;
     end
   end
-
-  // the block that ends frame lock is the one judged in the last cycle with frame lock set
-  always @(negedge port_tick[0]) if (bench_state == PREPARED && watch_frame_lock) begin
-    for (int k = 0; k < 4; k++) begin
-      if (watched_lock[k] && probe_frame_lock[k] === 1'b0 && lock_lost_block[k] == NOT_SEEN && phy_lock_block >= 0 &&
-          pin_block_index.exists(watched_block[k]))
-        lock_lost_block[k] = pin_block_index[watched_block[k]] - phy_lock_block;
-      watched_lock[k] = probe_frame_lock[k] === 1'b1;
-      watched_block[k] = probe_block[k];
-    end
-  end
-
-  function automatic string block_figure(longint value);
-    return (value == NOT_SEEN) ? "none" : $sformatf("%0d", value);
-  endfunction
 
   function automatic int sending_lane(block_t b);
     for (int lane = 0; lane < 4; lane++) if (block_time[lane].exists(b)) return lane;
@@ -2798,8 +2751,6 @@ module ohp_tb;
 
     // new instance numbers from the next block 1 on
     lock_events = phy[0].lock_events;
-    phy_lock_block = -1;
-    watch_frame_lock = 1;
     for (int k = 0; k < 4; k++) source_after[k] = (k + int'(second)) % 4;
     for (int j = 0; j < 4; j++) generator[j].instance_field = 8'((j - int'(second)) & 3);
     started = now_ns();
@@ -2867,8 +2818,6 @@ module ohp_tb;
     drain(100.0);
     final_checks();
 
-    $display("FIGURE lock_loss_block_after_phy_lock %s %s %s %s", block_figure(lock_lost_block[0]),
-             block_figure(lock_lost_block[1]), block_figure(lock_lost_block[2]), block_figure(lock_lost_block[3]));
     $display("FIGURE foreign_client_blocks %0d of %0d", foreign_blocks, client_blocks);
     for (int k = 0; k < 4; k++)
       if (foreign_count[k] > 0)
