@@ -27,18 +27,23 @@ ring controller answers a busy slot with the busy status.
 Tests
 -----
 
-``rotation_change`` runs port 0 in 400G mode into calendar lock with r = 1, with four lanes
-that each carry their own calendars A and B, and then renumbers the far end's instances to
-r = 3. It checks one lock loss on each slice, frame lock reading 0 in ``SLICE_STATUS``, relock on
-the new lane, calendar lock returning no earlier than frame 19 of the first full multiframe on
-the new lane, and the source lane of every data block against the calendar of its client.
-``group_number`` sends a second block 1 match 1, 2, 3, 4 and 5 blocks after block 1 on the four
-slices of port 0, with block 1 taken in search, in confirm and twice in lock, and reads
-``SLICE_IDS`` 40 ns after each. The reference model takes the new r five blocks after the
-block that completes PHY lock, as the RTL does, and the first block from the new lane ends
-frame lock. Two existing runs changed with it: ``rotation`` makes its first lock check a frame
-later and ``scan_capture`` starts its 400G lanes a frame earlier, because the slices of the
-400G ports lose their first candidate when PHY lock sets r.
+The change of r is tested by a phase at the end of the ``rotation`` run: port 0 is taken into
+calendar lock in 400G mode with r = 1, with four lanes that each carry their own calendars A and
+B, and the far end's instances are then renumbered to r = 3. It checks one lock loss on each
+slice, frame lock reading 0 in ``SLICE_STATUS``, relock on the new lane, calendar lock returning
+no earlier than frame 19 of the first full multiframe on the new lane, and the source lane of
+every data block against the calendar of its client. The second match is tested by a phase at
+the end of the ``crc_lock`` run: a second block 1 match comes 1, 2, 3, 4 and 5 blocks after
+block 1 on the four slices of port 0, with block 1 taken in search, in confirm and twice in
+lock, and ``SLICE_IDS`` is read 40 ns after each. Both were first written as runs of their own
+(``rotation_change`` and ``group_number``, the names in the table below) and then folded into
+those two runs, so that the testbench keeps its 12 runs, with every check kept.
+
+The reference model takes the new r five blocks after the block that completes PHY lock, as the
+RTL does, and the first block from the new lane ends frame lock. Two existing runs changed with
+it: ``rotation`` makes its first lock check a frame later and ``scan_capture`` starts its 400G
+lanes a frame earlier, because the slices of the 400G ports lose their first candidate when PHY
+lock sets r.
 
 .. list-table::
    :header-rows: 1
@@ -83,15 +88,26 @@ and on the first repair:
    MISMATCH slice 0 delivered 1001445036687ee5d from lane 3 with client 8044 of lane 1's calendar
    FIGURE foreign_client_blocks 4 of 6428
 
-``make bench-repair-base`` runs both tests on the repaired tree with
-``tests/cases/bench_repair_base.patch``, which puts back release 1.2's partition RTL, and passes
-only when each fails on the lines above. With an empty patch it failed, as it must
-(``bench-repair-base: group_number passes on build/empty.patch``).
+After the fold the 12 runs pass on the repaired RTL (commit 6419e98), in 18.4 s of wall time
+together (``rotation`` 4.90 s, ``crc_lock`` 2.62 s). ``make bench-repair-base`` runs ``rotation``
+and ``crc_lock`` on the repaired tree with ``tests/cases/bench_repair_base.patch``, which puts
+back release 1.2's partition RTL, and passes only when the two phases fail on the lines above
+(79,876 mismatches in ``rotation``, 16 in ``crc_lock``: the older group at gaps 1 to 4 on slices
+0 to 3, none at gap 5). With an empty patch both runs pass and the target fails, as it must
+(``bench-repair-base: rotation passes on build/empty.patch``).
+
+The phase of ``rotation`` printed the block that ends frame lock by reading ``frame_lock`` and
+``classified_block`` inside the slices. The final netlist has no such names, so sign-off's
+power and gate runs could not build the bench (``Can't find definition of 'g_lane'``), and the
+probe was taken out (commit 4459fac). The figure above comes from the runs that printed it.
 
 Open
 ----
 
-At a gap of 4 blocks the older group number is caught in 3 of 4 trials, because the handshake's
+On release 1.2's RTL the earlier phases of ``rotation`` fail too, on lines that the target
+allows by pattern on any slice (``txs locked 1, calendar lock 0`` and blocks delivered with
+nothing expected), so a line of that form from the folded phase would also be accepted. The bench
+prints the first 40 mismatch lines of each phase and counts the rest. At a gap of 4 blocks the older group number is caught in 3 of 4 trials, because the handshake's
 length depends on the phase between the lane and core clocks; the phases are fixed, so the
 result repeats. A match that itself arrives while the slice searches is not covered (the search
 trial's second match arrives in confirm).
