@@ -2818,7 +2818,8 @@ module ohp_tb;
     drain(100.0);
     final_checks();
 
-    $display("FIGURE foreign_client_blocks %0d of %0d", foreign_blocks, client_blocks);
+    $display("FIGURE foreign_client_blocks %0d", foreign_blocks);
+    $display("FIGURE client_blocks_checked %0d", client_blocks);
     for (int k = 0; k < 4; k++)
       if (foreign_count[k] > 0)
         fail($sformatf("slice %0d delivered %0d data blocks with a client of another lane's calendar", k, foreign_count[k]));
