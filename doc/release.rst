@@ -77,8 +77,8 @@ Rebuilding
 
 ``make signoff`` from a clean checkout of the release commit rebuilds both levels, applies the
 ECO, runs the own checks, both sign-offs and the summed IR drop. ``make handoff`` and ``make
-check-handoff`` write and check the bundle. ``make signoff-1.1`` runs release 1.1's sign-off on
-the unpatched top of the same build.
+check-handoff`` write and check the bundle. At commit 1fb9a1b, ``make signoff-1.1`` runs
+release 1.1's sign-off on the unpatched top of the same build.
 
 Release record
 --------------
