@@ -11,14 +11,17 @@ ASAP7 and routes on M1 to M7. Its function, ports and registers are defined in
 *Tofana-OHP specification* and *Tofana-OHP ports and registers*. These notes give
 what the chip must provide and what it may rely on at the block's boundary.
 
-These notes describe release 1.2, the current release. It changes one function at the
-boundary: ``txs_p{P}_l{L}_request`` and ``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle
-in which the same lane's ``txs_p{P}_l{L}_locked`` reads 0, and otherwise carry CR and CA as
-before. In release 1.1 they kept CR and CA across a lock loss until a port reset, so logic that
-acts on them needs no lock qualifier of its own from release 1.2 on. The change is a metal-only
-ECO of release 1.1's top, so the outline, pins, keep-out, placement, clock tree and base layers
-stay those of release 1.1, and the partition stays release 1.1's, with the same GDS and views.
-The top's GDS, netlists, parasitics and views are the ECO's (runs/028).
+These notes describe release 1.3, the current release. Both levels are laid out anew from the
+RTL, which holds release 1.2's change: ``txs_p{P}_l{L}_request`` and
+``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle in which the same lane's
+``txs_p{P}_l{L}_locked`` reads 0, and otherwise carry CR and CA, so logic that acts on them
+needs no lock qualifier of its own. Release 1.3 changes two functions of the partition at the
+boundary. In 400G mode a change of r ends the frame lock of each slice at the first block from
+its new source lane, with one lock loss, and calendar lock returns only once all 20 slots have
+been written again from the new lane, so a slice no longer tags the new lane's data from the
+old lane's calendar. A block 1 match that comes while the previous group number is still crossing
+into CORE is kept, and ``SLICE_IDS`` gives the newest group number. The GDS, netlists,
+parasitics and views of both levels are this release's (runs/030).
 
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
@@ -26,10 +29,14 @@ runs/010 and, rebuilt to the same GDS files, to the release run of runs/011,
 where a table names no later record. Release 1.1 (runs/020) keeps the outline,
 pins and keep-out of those layouts and their supply grid with one more M7 strap
 pair (runs/019), and the figures that it measured again name records 012 to 020.
-Release 1.2's ECO keeps all of release 1.1's layout but the metal of the nets
-that it touches, and the figures measured on it name record 028.
-Figures that rest on
-the SRAM's typical-only view or on the partition's views are estimates.
+Release 1.3 keeps the outlines and the keep-out, which the floorplan check reads
+again in runs/030, and the figures measured on its layouts name record 030. The
+pin placer places the pins again with each layout, within the bands given under
+"Outline and pins", so the pin positions of this release are those of its LEF
+abstract, and the spans in that section were measured on the layout of runs/009.
+The shapes and free areas over the keep-out were likewise measured on earlier
+layouts (runs/009, runs/015). Figures that rest on the SRAM's typical-only view
+or on the partition's views are estimates.
 
 
 Instances on the chip
@@ -788,12 +795,10 @@ groups are spread over the rows is described under "Spare cells" in
 
 The gates, the tie cells and the tie nets are marked dont_touch, and the flops
 are not. A metal-only change must clear dont_touch on the spare cell and on its
-tie net before it reconnects a pin. Release 1.2's ECO uses 66 of the top's
-spare cells (22 NAND2, 22 INVx1 and 22 BUFx2 in 24 groups, listed in the ECO's
-``eco1_spares.txt``), most in the channel between the partition column and the
-SRAM column and in the gaps between the SRAM rows, and leaves 86 groups
-untouched, 17 to 34 in each quarter of the top (runs/028). A later ECO in the
-output stage finds few free groups within 60 um of its registers. The block's equivalence with its RTL is
+tie net before it reconnects a pin. Release 1.3 uses no spare cell. Every group is free, and
+the spare check of runs/030 counts 16, 17, 13 and 10 groups in the south-west, south-east,
+north-west and north-east quarters of each partition and 17, 40, 19 and 34 in those of the top.
+The block's equivalence with its RTL is
 proved with ``scan_en`` held at 0 and registers matched freely, and the spare
 flops are then registers that no output sees.
 
@@ -951,7 +956,7 @@ following hold:
 Open items
 ==========
 
-The sign-off's pending list is empty at release 1.2 (record 028). The hand-off views and the
+The sign-off's pending list is empty at release 1.3 (record 030). The hand-off views and the
 layout have the following limits.
 
 .. list-table::
@@ -985,10 +990,11 @@ layout have the following limits.
        (runs/014). Other ports' budgets were not widened. On the first ECO top
        of release 1.2 the pick for ``scan`` moved to a lane register 44 ps later
        in flat timing than in the top's own reading, and flat hold at nine
-       outputs read -13.3 ps in shift at SS (runs/023); the released ECO top's
-       pick reads +18.3 ps (runs/028).
-   * - The ECO leaves +1.0 ps of setup at ``txs_p2_l1_request``'s register at
-       SS in flat timing (+11.9 ps in sign-off's reading), and few free spare
-       groups stand within 60 um of the output stage (runs/028).
-     - None at the boundary. A later metal-only change in the output stage has
-       little slack and few spares to spend there.
+       outputs read -13.3 ps in shift at SS (runs/023). On release 1.3's top the
+       pick for ``scan`` at SS is again a lane register (``lane_data_p3_l3[62]``),
+       and flat hold reads -18.2 ps at 294 outputs in shift at SS (runs/030).
+   * - The partition's cells fill 69.4% of its core (5,272 of 7,598 um²), above
+       the 67% to 69% that the floorplan check allows. The repairs of release 1.3
+       added 257 synthesized cells, and the die area goal of 8,625 um² keeps the
+       outline at 131.22 × 65.61 um (runs/030).
+     - None at the boundary. The partition has less room for a later change.
