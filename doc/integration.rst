@@ -133,34 +133,34 @@ insertion delays below or allow for the difference in its own paths.
      - Source
    * - insertion delay of the receive clocks, top pin to registers
      - 765 ps
-     - 431.4 ps
-     - 241.2 ps
-     - ``make flat-timing``, runs/028
+     - 434.3 ps
+     - 241.5 ps
+     - ``make flat-timing``, runs/030
    * - insertion delay of CORE, top pin to registers
      - 650 ps
-     - 349.1 ps
-     - 208.2 ps
-     - ``make flat-timing``, runs/028
+     - 343.4 ps
+     - 207.9 ps
+     - ``make flat-timing``, runs/030
    * - skew in a receive domain
      - 60 ps
-     - 29.3 ps
-     - 20.3 ps
-     - ``make flat-timing``, runs/028
+     - 25.8 ps
+     - 21.3 ps
+     - ``make flat-timing``, runs/030
    * - CORE skew, the SRAM clock pins included
      - 120 ps
-     - 23.6 ps
+     - 32.5 ps
      - 23.1 ps
-     - ``make flat-timing``, runs/028
+     - ``make flat-timing``, runs/030
    * - port registers of the functional clocks about their mean
      - 25 ps
-     - 21.1 ps
-     - 13.4 ps
-     - ``make flat-timing``, runs/028
+     - 15.6 ps
+     - 11.4 ps
+     - ``make flat-timing``, runs/030
    * - port registers of the shift clock about its mean
      - 200 ps
-     - 53.3 ps
-     - 48.3 ps
-     - ``make flat-timing``, runs/028
+     - 41.0 ps
+     - 42.6 ps
+     - ``make flat-timing``, runs/030
 
 
 Resets and power-up
