@@ -9,6 +9,96 @@ the hand-off views are used and what the hand-off leaves open are given in
 *Tofana-OHP integration notes*.
 
 
+Release 1.3
+===========
+
+Release 1.3 changes two functions of the partition at the top's pins. In 400G mode the first
+block that a slice takes from a new source lane after a change of r ends the slice's frame lock,
+counts one lock loss and starts the search from that block. The rotator takes the new r at the
+fifth block after the block that completes PHY lock, and calendar lock returns only once all 20
+slots have been written again from the new lane. In release 1.2 a slice that found the new lane's
+block 1 where it expected one kept its frame, multiframe and calendar lock and tagged the new
+lane's data blocks from the old lane's calendar (8,144 of 55,412 data blocks in record 029).
+The group number's transfer into CORE now keeps a match that comes while its handshake is busy
+and sends the newest. Release 1.2 dropped a match that came within about four receive cycles of
+the last one, so ``SLICE_IDS`` could keep the older group number. The last phases of the
+``rotation`` and ``crc_lock`` runs test the two repairs, and ``make bench-repair-base`` shows
+both phases failing on release 1.2's partition RTL (record 029).
+
+Release 1.2's change, ``txs_p{P}_l{L}_request`` and ``txs_p{P}_l{L}_acknowledge`` reading 0
+while the lane's ``txs_p{P}_l{L}_locked`` reads 0, is now part of the RTL. Both levels are laid
+out anew from the RTL, and the top is signed off as ``ohp_top`` again. Release 1.2's ECO patches,
+scripts and sign-off configuration stay in the tree outside the build and continuous
+integration, and run at commit 1fb9a1b.
+
+The partition's M5 strap pairs now start 0.2 um east of the notch's east edge. At the fixed
+offset of earlier layouts the VSS strap fell 0.19 um inside the notch, so the rails of the rows
+east of it were fed from one end, and sign-off read 1.016% VSS drop there on a first layout of
+the repaired RTL, against the 1% limit. No spare cell is used, so the 56 groups of the partition
+and the 110 of the top are all free again. The partition's cells fill 69.4% of its core, above
+the 67% to 69% that the floorplan check allows, and the item stands among the open items of the
+own checks.
+
+Records 029 and 030 give the runs. Record 030 is the release run.
+
+Contents
+--------
+
+The bundle holds the files of release 1.2's bundle. Both levels' files come from this release's
+layouts, where release 1.2 handed off release 1.1's partition.
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout of the release commit builds both levels from the RTL to
+GDS and runs the own checks, both sign-offs and the summed IR drop. ``make handoff`` and ``make
+check-handoff`` write and check the bundle. Release 1.2's ECO top is rebuilt from commit
+1fb9a1b. ``make signoff-1.1`` and ``make signoff-1.2`` are targets of that commit and do not
+exist in this release's tree.
+
+Release record
+--------------
+
+The top's sign-off fails on ``record`` (``power_mw``: 308.73 mW against the recorded 183.47 mW,
+within 3.67), and the figures of this release are not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Entry
+     - Value
+   * - release commit
+     - RELEASE-TBD
+   * - sign-off verdict, ``ohp_port``
+     - PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+       (``signoff run --release``, record 030)
+   * - sign-off verdict, ``ohp_top``
+     - FAIL on ``record``, 29 passed; not applicable: frozen, antenna, rebuilt, faults
+       (``signoff run --release``, record 030)
+   * - own checks
+     - RELEASE-TBD
+   * - summed IR drop (``make ir-sum``)
+     - RELEASE-TBD
+   * - bundle check (``make check-handoff``)
+     - RELEASE-TBD
+   * - SHA-256 of ``MANIFEST.sha256``
+     - RELEASE-TBD
+   * - SHA-256 of the top's GDS
+     - ``7b65b046af2b0c6c6a0ba25585a9ea19197ddb93e20314c6c747affc5c9f63cc`` (record 030)
+   * - SHA-256 of the partition's GDS
+     - ``a957a9c10635ee375f184c7764f05813710cccdeec4d6c7795bff9cf3fc17431`` (record 030)
+   * - rows of the pending list
+     - none
+   * - open items of the own checks
+     - ``ohp_port/floorplan/utilization``, 69.4% (5,272 um² of placed cells over 7,598 um²)
+       against 68%, with 67% to 69% allowed
+   * - ``make signoff`` from a clean checkout
+     - RELEASE-TBD
+   * - run record of the release
+     - runs/030 (the repairs and their tests in runs/029)
+
+
 Release 1.2
 ===========
 
