@@ -537,26 +537,24 @@ straps adds to it.
      - Limit
      - Source
    * - partition, from its M6 pins
-     - 0.46% (3.23 mV)
-     - 0.98% (6.86 mV)
+     - 0.47% (3.29 mV)
+     - 0.56% (3.91 mV)
      - 1%
-     - sign-off, runs/028
+     - sign-off, runs/030
    * - top, from its M7 straps
-     - 0.68% (4.76 mV)
-     - 0.57% (3.99 mV)
+     - 0.59% (4.15 mV)
+     - 0.54% (3.78 mV)
      - 1%
-     - sign-off, runs/028
+     - sign-off, runs/030
    * - summed through both levels
+     - 0.90%
      - 0.89%
-     - 1.31%
      - 2%
-     - ``make ir-sum``, runs/028
+     - ``make ir-sum``, runs/030
 
-The top's worst drop stands at its own cells in the west strip beside P1. At the
-partitions' supply pins it is 3.01 mV on VDD and 2.31 mV on VSS, since the strap
-pair over the partition column (record 019); in the first release run of
-release 1.1 it was 7.44 mV there, over the top's 1% share. Release 1.2's ECO
-leaves these figures as they were (runs/028). The summed row adds the
+The top's worst drop stands at a clock buffer of its own in the west strip. At
+the partitions' supply pins it is 3.02 mV on VDD and 2.31 mV on VSS (runs/030).
+The summed row adds the
 top's drop at the partition pins to the partition's own worst drop. The SRAM
 current rests on the assumed SRAM power given under "Power". The figures are
 estimates.
@@ -576,19 +574,12 @@ not counted.
    * - Part
      - Power
      - Source
-   * - top's own cells, clock trees included
-     - 48.2 mW
-     - sign-off, runs/028
-   * - four partitions and 16 SRAMs (each SRAM from its Liberty view plus the
-       4 mW that the sign-off adds)
-     - 260.0 mW
-     - sign-off, runs/028
-   * - top's run in all
-     - 308.1 mW
-     - sign-off, runs/028
+   * - top's run in all, four partitions and 16 SRAMs included
+     - 308.7 mW
+     - sign-off, runs/030
    * - one partition, its own run
      - 31.3 mW
-     - sign-off, runs/028
+     - sign-off, runs/030
 
 The top's run takes each partition's power from the partition's own sign-off
 run, and each SRAM from its Liberty view plus the 4 mW that the specification
@@ -887,12 +878,10 @@ The view times the block as one cell, and its arcs hold the block's own clock
 insertion delay, so the chip's paths are timed through to the block's
 registers and the budgets are not needed there.
 
-Against flat timing at the block's ports, the ECO top's views agree within -0.7
-to +0.1 ps in both functional modes and within -0.6 to +4.4 ps in shift, where
-the chains of the partitions pass through the partition's views, at SS, TT and
-FF; at TT they read -0.5 to +0.1 ps and -0.2 to +3.3 ps (runs/028; release 1.1's
-top read -0.7 to +0.1 and -0.5 to +4.4 ps at SS and FF in runs/020, and the
-layout of runs/016 -1.3 to +1.0 ps and -6.8 to +5.7 ps). A single view with the
+Against flat timing at the block's ports, the top's views agree within -7.0 ps
+(func_400g at SS) to +5.1 ps (scan_shift at SS) over every mode at SS, TT and FF,
+where the chains of the partitions pass through the partition's views
+(runs/030, ``doc/timing_views.rst``). A single view with the
 mode pins free was up to 54.0 ps pessimistic at the lane inputs and up to
 14.0 ps optimistic at the chain outputs in shift (runs/016). Each port's figures
 are in *Tofana-OHP timing view accuracy*, section "Views of the top".

@@ -59,8 +59,8 @@ exist in this release's tree.
 Release record
 --------------
 
-The top's sign-off fails on ``record`` (``power_mw``: 308.73 mW against the recorded 183.47 mW,
-within 3.67), and the figures of this release are not yet written.
+The top's release run from the working tree's build did not reach its verdict, and the release
+runs are repeated by ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout (record 030).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,8 @@ within 3.67), and the figures of this release are not yet written.
    * - Entry
      - Value
    * - release commit
-     - RELEASE-TBD
+     - fdea474 for the RTL, bench, constraints, flow and sign-off configurations; the
+       commits after it change documents, records and ``runs/signoff.csv``
    * - sign-off verdict, ``ohp_port``
      - PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
        (``signoff run --release``, record 030)
@@ -77,13 +78,15 @@ within 3.67), and the figures of this release are not yet written.
      - FAIL on ``record``, 29 passed; not applicable: frozen, antenna, rebuilt, faults
        (``signoff run --release``, record 030)
    * - own checks
-     - RELEASE-TBD
+     - all pass, two with their open items listed, but the clock mux bench on the
+       layout's delays (299.7 ps at SS at ``u_port3/rx_l2_clk``, against 300 ps); ``make -k
+       own-checks``, then ``make checks`` and ``make flat-timing`` with the open items (record 030)
    * - summed IR drop (``make ir-sum``)
-     - RELEASE-TBD
+     - PASS, 0.90% on VDD and 0.89% on VSS (limit 2%, record 030)
    * - bundle check (``make check-handoff``)
-     - RELEASE-TBD
+     - not run for this release
    * - SHA-256 of ``MANIFEST.sha256``
-     - RELEASE-TBD
+     - none, since ``make handoff`` was not run for this release
    * - SHA-256 of the top's GDS
      - ``7b65b046af2b0c6c6a0ba25585a9ea19197ddb93e20314c6c747affc5c9f63cc`` (record 030)
    * - SHA-256 of the partition's GDS
@@ -92,9 +95,11 @@ within 3.67), and the figures of this release are not yet written.
      - none
    * - open items of the own checks
      - ``ohp_port/floorplan/utilization``, 69.4% (5,272 um² of placed cells over 7,598 um²)
-       against 68%, with 67% to 69% allowed
+       against 68%, with 67% to 69% allowed; ``ohp_top/flat/scan_shift/hold``, -18.2 ps at SS
+       with the router's pick of the scan reference register (+15.5 ps with openroad's)
    * - ``make signoff`` from a clean checkout
-     - RELEASE-TBD
+     - not run end to end; its steps ran in the working tree's build (record 030),
+       and continuous integration passed on a clean clone of fdea474
    * - run record of the release
      - runs/030 (the repairs and their tests in runs/029)
 
