@@ -1,27 +1,34 @@
 # slice clock duty cycle
 # Every clock buffer falls more slowly than it rises at SS, so each buffer level widens the slice
-# clock's high phase by 2 to 5 ps, and the test mux and the OR before the trees add about 11 ps.
-# Each path of a slice tree therefore gets a pair of small inverters at the inputs of two of its
-# buffers, and the buffers between the two carry the other polarity and narrow the high phase by
-# as much as they would have widened it. Every path gets exactly one pair, so that its insertion
-# delay grows by the same two inverters and the tree's balance stays. Where on each path the pair
-# goes is chosen from the buffers' own widening in the slow corner's timing, so that the widening
-# at every sink of the tree, the mux's share included, comes out closest to zero.
+# clock's high phase by 2 to 5 ps, and the port buffer, the test mux and the OR before the trees
+# add about 11 ps. Each path of a slice tree therefore gets a pair of small inverters at the inputs
+# of two of its buffers, and the buffers between the two carry the other polarity and narrow the
+# high phase by as much as they would have widened it. Every path gets exactly one pair, so that
+# its insertion delay grows by the same two inverters and the tree's balance stays. Where on each
+# path the pair goes is chosen from the buffers' own widening in the slow corner's timing, so that
+# the widening at every sink of the tree, the mux's share included, comes out closest to zero.
 set half_period 319.965
 
-# roots: the partition's slice clock pins, or the top's mux outputs
+# roots: the partition's slice clock pins, or at the top the trees from the test muxes to the
+# clock muxes' gates and then the mux outputs
 # The partition cannot see the top. The slice clock reaches its pins with the high phase widened
 # by 1 to 16 ps at SS, by the mux and by the part of the top's tree that the top could not turn,
-# so the partition's trees aim to take off the middle of that. The top reads the widening from
-# its own timing at each OR.
+# so the partition's trees aim to take off the middle of that. A partition pin right behind a
+# mux's OR has no buffer of the top's between, so the top turns the tree of the 400G clock ahead
+# of the gates too, which carries that clock's port buffer and test mux share away before the
+# mux. A test mux that drives its gates with no buffer between has nothing to turn and is left.
+# Each root's widening before it is read from timing when its turn comes, after the trees ahead
+# of it have their pairs.
 set pin_widening 11.0
 set roots {}
 foreach port [get_ports -quiet rx_l*_clk] {
   lappend roots [list [get_full_name $port] [get_nets -of_objects $port] $pin_widening]
 }
+foreach output [get_pins -quiet u_rx*_test_mux.u_cell/Y] {
+  lappend roots [list [get_full_name $output] [get_nets -of_objects $output] timed]
+}
 foreach output [get_pins -quiet u_port*_clock_mux*.u_or/Y] {
-  set high [expr {[get_property $output arrival_max_fall] - [get_property $output arrival_max_rise]}]
-  lappend roots [list [get_full_name $output] [get_nets -of_objects $output] [expr {$high - $half_period}]]
+  lappend roots [list [get_full_name $output] [get_nets -of_objects $output] timed]
 }
 if {![llength $roots]} {
   error "slice clock phase: no slice clock pin or mux output in [[ord::get_db_block] getName]"
@@ -298,7 +305,15 @@ proc slice_clock_timed {name sinks upstream} {
 set ::slice_clock_count 0
 foreach root $roots {
   lassign $root name net upstream
+  if {$upstream eq "timed"} {
+    set output [get_pins $name]
+    set upstream [expr {[get_property $output arrival_max_fall] - [get_property $output arrival_max_rise] - $half_period}]
+  }
   set tree [slice_clock_tree $name $net]
+  if {[string match *_test_mux* $name] && ![llength [dict get $tree $name children]]} {
+    puts "slice clock phase: $name drives its sinks with no buffer between, left as it is"
+    continue
+  }
   set sinks {}
   dict for {cell entry} $tree {
     lappend sinks {*}[dict get $entry sinks]
@@ -335,7 +350,7 @@ foreach root $roots {
   set count [slice_clock_check $name $net]
   estimate_parasitics -placement
   set after [slice_clock_sinks $sinks]
-  puts [format "slice clock phase: %s, %d sinks, %d inverters, mux %+.1f ps, widening at most %.1f ps timed,\
+  puts [format "slice clock phase: %s, %d sinks, %d inverters, widening before %+.1f ps, widening at most %.1f ps timed,\
     high %.1f to %.1f ps (was %.1f to %.1f), rising edge %.1f to %.1f ps (was %.1f to %.1f)" $name $count \
     [expr {$::slice_clock_count - $start}] $upstream [lindex $kept 1] [lindex $after 0] [lindex $after 1] \
     [lindex $before 0] [lindex $before 1] [lindex $after 2] [lindex $after 3] [lindex $before 2] [lindex $before 3]]
