@@ -1,5 +1,5 @@
-Release 1.3: both levels from the repaired RTL
-==============================================
+First layout of the repaired RTL, and its release runs
+======================================================
 
 Both levels were laid out again from the RTL of commit 9a8ad26, which holds release 1.2's
 change and the repairs of record 029, in the build folder of the working tree: the partition by
@@ -40,6 +40,21 @@ The top's first release run failed on ``record`` alone (``power_mw 308.73, recor
 partition run. The top's power was recorded again with ``--record --only power,levels``
 (308.728 mW) and the top's release run repeated; that run did not reach its verdict, since
 its machine was shut down.
+
+``make synth`` and ``make signoff SIGNOFF_ARGS=--release`` then ran in a clean checkout of commit
+2b65bb5 (the commit that holds the renewed record) with an empty build folder, 15:14 to 16:57
+on 2026-12-23. Both layouts came out byte for byte as before (GDS ``a957a9c1…`` and
+``7b65b046…``), and both release runs passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ohp_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ohp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make ir-sum`` passed (0.90% VDD, 0.89% VSS). The command ended with exit status 2, since
+``make -k own-checks`` failed on ``clock-mux-layout`` alone (SS late: 299.7 ps at
+``u_port3/rx_l2_clk``). The partition's own checks and every other target passed. Record 031
+takes that miss up, and its layout of the top replaces this one.
 
 Slack in ps, TNS 0 in every mode and corner at both levels:
 
@@ -117,13 +132,16 @@ Global route
 
 The top's first routes left 57,534 tracks of overflow, 238 after the rip-up rounds, and 268 were
 handed to detailed routing after repair (release 1.1: 11). The detailed router ended with no
-violation. The partition handed 6. No fix was tried in this run.
+violation. The partition handed 6. No fix was tried in this run. The overflow map of the clean
+checkout's build (``make top-congestion-map``) puts it on the horizontal layers along the west
+pin edges of SRAM columns 0 and 1, in the two middle rows beside the keep-out; the tightest
+tile is at (182.4, 28.5) um; M6 94, M4 69, M2 51 tracks in the first routes.
 
 Not run
 -------
 
-``make handoff`` and ``make check-handoff`` were not run for this release, so there is no
-bundle or manifest. ``make signoff`` did not run end to end: its first run stopped both sign-off
-runs on the record, and the steps after it ran one by one in the same build. The congestion map
-was not drawn. Continuous integration (``.ci/run``) ran from a clean clone of fdea474 with an
+``make handoff`` and ``make check-handoff`` were not run on this layout, so there is no bundle
+or manifest of it. The first ``make signoff`` in the working tree stopped both sign-off runs on
+the record, and the steps after it ran one by one in the same build; the clean checkout's run
+above then ran end to end. Continuous integration (``.ci/run``) ran from a clean clone of fdea474 with an
 empty home folder and passed.

@@ -368,3 +368,30 @@ Area is the cell area without macros, in um2.
      - 11 (release 1.1's layout)
      - 0
      - 8,198
+   * - 029
+     - ``ohp_port``
+     - testbench on release 1.2's RTL and on each repair (change of r, second block 1 match)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 030
+     - ``ohp_port``
+     - release 1.3's layout of the repaired RTL, release run
+     - +6.1
+     - 0
+     - +3.2 (shift, FF)
+     - 6
+     - 0
+     - 5,435
+   * - 030
+     - ``ohp_top``
+     - release 1.3's layout on the new partition, release run
+     - +8.6
+     - 0
+     - +0.9 (shift, FF)
+     - 268
+     - 0
+     - 8,351

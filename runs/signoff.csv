@@ -28,19 +28,19 @@ ohp_top,bench_latency_max_ns,6.332
 ohp_top,bench_management_blocks,2319
 ohp_top,bench_overhead_blocks_offered,672
 ohp_top,bench_throughput_gbps,1600
-ohp_top,cell_area_um2,8350.77
+ohp_top,cell_area_um2,8370.67
 ohp_top,core_area_um2,86288.4
 ohp_top,die_area_um2,87646.7
 ohp_top,excepted_endpoints,1802
 ohp_top,exceptions,56
-ohp_top,hold_slack_ns,0.000858
+ohp_top,hold_slack_ns,0.000688
 ohp_top,max_delays_ns,0.625
 ohp_top,period_ns,0.63993
-ohp_top,power_mw,308.728
-ohp_top,setup_slack_ns,0.008606
+ohp_top,power_mw,308.58
+ohp_top,setup_slack_ns,0.010897
 ohp_top,synth_cells,32441
 ohp_top,timed_endpoints,75543
-ohp_top,wire_length_um,647116
+ohp_top,wire_length_um,645443
 ohp_top_eco1,bench_cycles,9971
 ohp_top_eco1,bench_data_blocks_offered,36706
 ohp_top_eco1,bench_latency_max_ns,6.332
