@@ -21,7 +21,8 @@ its new source lane, with one lock loss, and calendar lock returns only once all
 been written again from the new lane, so a slice no longer tags the new lane's data from the
 old lane's calendar. A block 1 match that comes while the previous group number is still crossing
 into CORE is kept, and ``SLICE_IDS`` gives the newest group number. The GDS, netlists,
-parasitics and views of both levels are this release's (runs/030).
+parasitics and views of both levels are this release's (runs/031; the partition's layout
+is that of runs/030).
 
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
@@ -30,7 +31,7 @@ where a table names no later record. Release 1.1 (runs/020) keeps the outline,
 pins and keep-out of those layouts and their supply grid with one more M7 strap
 pair (runs/019), and the figures that it measured again name records 012 to 020.
 Release 1.3 keeps the outlines and the keep-out, which the floorplan check reads
-again in runs/030, and the figures measured on its layouts name record 030. The
+again in runs/031, and the figures measured on its layouts name record 031. The
 pin placer places the pins again with each layout, within the bands given under
 "Outline and pins", so the pin positions of this release are those of its LEF
 abstract, and the spans in that section were measured on the layout of runs/009.
@@ -133,34 +134,34 @@ insertion delays below or allow for the difference in its own paths.
      - Source
    * - insertion delay of the receive clocks, top pin to registers
      - 765 ps
-     - 434.3 ps
-     - 241.5 ps
-     - ``make flat-timing``, runs/030
+     - 467.0 ps
+     - 254.5 ps
+     - ``make flat-timing``, runs/031
    * - insertion delay of CORE, top pin to registers
      - 650 ps
-     - 343.4 ps
-     - 207.9 ps
-     - ``make flat-timing``, runs/030
+     - 343.1 ps
+     - 211.8 ps
+     - ``make flat-timing``, runs/031
    * - skew in a receive domain
      - 60 ps
-     - 25.8 ps
-     - 21.3 ps
-     - ``make flat-timing``, runs/030
+     - 29.7 ps
+     - 24.0 ps
+     - ``make flat-timing``, runs/031
    * - CORE skew, the SRAM clock pins included
      - 120 ps
-     - 32.5 ps
-     - 23.1 ps
-     - ``make flat-timing``, runs/030
+     - 32.2 ps
+     - 25.7 ps
+     - ``make flat-timing``, runs/031
    * - port registers of the functional clocks about their mean
      - 25 ps
-     - 15.6 ps
-     - 11.4 ps
-     - ``make flat-timing``, runs/030
+     - 13.7 ps
+     - 11.3 ps
+     - ``make flat-timing``, runs/031
    * - port registers of the shift clock about its mean
      - 200 ps
-     - 41.0 ps
-     - 42.6 ps
-     - ``make flat-timing``, runs/030
+     - 41.7 ps
+     - 40.9 ps
+     - ``make flat-timing``, runs/031
 
 
 Resets and power-up
@@ -540,20 +541,20 @@ straps adds to it.
      - 0.47% (3.29 mV)
      - 0.56% (3.91 mV)
      - 1%
-     - sign-off, runs/030
+     - sign-off, runs/031
    * - top, from its M7 straps
-     - 0.59% (4.15 mV)
-     - 0.54% (3.78 mV)
+     - 0.60% (4.17 mV)
+     - 0.52% (3.65 mV)
      - 1%
-     - sign-off, runs/030
+     - sign-off, runs/031
    * - summed through both levels
      - 0.90%
      - 0.89%
      - 2%
-     - ``make ir-sum``, runs/030
+     - ``make ir-sum``, runs/031
 
 The top's worst drop stands at a clock buffer of its own in the west strip. At
-the partitions' supply pins it is 3.02 mV on VDD and 2.31 mV on VSS (runs/030).
+the partitions' supply pins it is 3.02 mV on VDD and 2.31 mV on VSS (runs/031).
 The summed row adds the
 top's drop at the partition pins to the partition's own worst drop. The SRAM
 current rests on the assumed SRAM power given under "Power". The figures are
@@ -575,11 +576,11 @@ not counted.
      - Power
      - Source
    * - top's run in all, four partitions and 16 SRAMs included
-     - 308.7 mW
-     - sign-off, runs/030
+     - 308.6 mW
+     - sign-off, runs/031
    * - one partition, its own run
      - 31.3 mW
-     - sign-off, runs/030
+     - sign-off, runs/031
 
 The top's run takes each partition's power from the partition's own sign-off
 run, and each SRAM from its Liberty view plus the 4 mW that the specification
@@ -787,7 +788,7 @@ groups are spread over the rows is described under "Spare cells" in
 The gates, the tie cells and the tie nets are marked dont_touch, and the flops
 are not. A metal-only change must clear dont_touch on the spare cell and on its
 tie net before it reconnects a pin. Release 1.3 uses no spare cell. Every group is free, and
-the spare check of runs/030 counts 16, 17, 13 and 10 groups in the south-west, south-east,
+the spare check of runs/031 counts 16, 17, 13 and 10 groups in the south-west, south-east,
 north-west and north-east quarters of each partition and 17, 40, 19 and 34 in those of the top.
 The block's equivalence with its RTL is
 proved with ``scan_en`` held at 0 and registers matched freely, and the spare
@@ -878,10 +879,10 @@ The view times the block as one cell, and its arcs hold the block's own clock
 insertion delay, so the chip's paths are timed through to the block's
 registers and the budgets are not needed there.
 
-Against flat timing at the block's ports, the top's views agree within -7.0 ps
-(func_400g at SS) to +5.1 ps (scan_shift at SS) over every mode at SS, TT and FF,
+Against flat timing at the block's ports, the top's views agree within -6.3 ps
+to +5.1 ps (both scan_shift at SS) over every mode at SS, TT and FF,
 where the chains of the partitions pass through the partition's views
-(runs/030, ``doc/timing_views.rst``). A single view with the
+(runs/031, ``doc/timing_views.rst``). A single view with the
 mode pins free was up to 54.0 ps pessimistic at the lane inputs and up to
 14.0 ps optimistic at the chain outputs in shift (runs/016). Each port's figures
 are in *Tofana-OHP timing view accuracy*, section "Views of the top".
@@ -945,7 +946,7 @@ following hold:
 Open items
 ==========
 
-The sign-off's pending list is empty at release 1.3 (record 030). The hand-off views and the
+The sign-off's pending list is empty at release 1.3 (record 031). The hand-off views and the
 layout have the following limits.
 
 .. list-table::
@@ -961,11 +962,12 @@ layout have the following limits.
      - A chip-level power or IR run that reads the partition's views gets no
        power for the partitions. The block's own runs take it from the
        partition's sign-off, see "Power".
-   * - Global routing of the top ends with 11 tracks of overflow, on M6 at the
-       pin edge of the SRAM column beside P2 (runs/013, runs/019).
+   * - Global routing of the top hands 233 tracks of overflow to the detailed
+       router, on the horizontal layers along the west pin edges of SRAM
+       columns 0 and 1 in the two middle rows (runs/013, runs/019, runs/031).
      - None at the boundary. The detailed router finishes with no violation.
-       The overflow lies under the fabric bus of P2 and can lengthen wires in a
-       later ECO there.
+       The overflow lies under the fabric buses of P1 and P2 and can lengthen
+       wires in a later ECO there.
    * - Port budgets count from the register nearest each clock's mean arrival
        in the top's timing with the partitions' views, as the hand-off
        constraints write them out. Over every register, the partitions'
@@ -979,9 +981,10 @@ layout have the following limits.
        (runs/014). Other ports' budgets were not widened. On the first ECO top
        of release 1.2 the pick for ``scan`` moved to a lane register 44 ps later
        in flat timing than in the top's own reading, and flat hold at nine
-       outputs read -13.3 ps in shift at SS (runs/023). On release 1.3's top the
-       pick for ``scan`` at SS is again a lane register (``lane_data_p3_l3[62]``),
-       and flat hold reads -18.2 ps at 294 outputs in shift at SS (runs/030).
+       outputs read -13.3 ps in shift at SS (runs/023), and on the first layout
+       of release 1.3's top -18.2 ps at 294 outputs (runs/030). On release
+       1.3's top flat hold in shift reads +23.5 ps at SS and +1.3 ps at FF with
+       that pick (runs/031).
    * - The partition's cells fill 69.4% of its core (5,272 of 7,598 um²), above
        the 67% to 69% that the floorplan check allows. The repairs of release 1.3
        added 257 synthesized cells, and the die area goal of 8,625 um² keeps the

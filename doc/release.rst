@@ -39,7 +39,13 @@ and the 110 of the top are all free again. The partition's cells fill 69.4% of i
 the 67% to 69% that the floorplan check allows, and the item stands among the open items of the
 own checks.
 
-Records 029 and 030 give the runs. Record 030 is the release run.
+The top's post-tree step now turns each 400G clock's tree from its test mux to the clock muxes
+too, as it turns the slice trees behind the muxes. On the first layout of the repaired RTL the
+clock mux bench on the layout's delays read 299.7 ps at SS at the slice clock pin
+``u_port3/rx_l2_clk``, where the share of the port buffer, the test mux and the tree ahead of the
+mux reached the pin whole; it now reads 308.0 ps at the mux outputs and 308.8 ps at the pins.
+
+Records 029, 030 and 031 give the runs. Record 031 is the release run.
 
 Contents
 --------
@@ -59,9 +65,6 @@ exist in this release's tree.
 Release record
 --------------
 
-The top's release run from the working tree's build did not reach its verdict, and the release
-runs are repeated by ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout (record 030).
-
 .. list-table::
    :header-rows: 1
    :widths: 44 56
@@ -69,40 +72,36 @@ runs are repeated by ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout
    * - Entry
      - Value
    * - release commit
-     - fdea474 for the RTL, bench, constraints, flow and sign-off configurations; the
-       commits after it change documents, records and ``runs/signoff.csv``
+     - ce2a1e8 (the flow of d0d84ba, the RTL of 9a8ad26, the record of ``runs/signoff.csv``);
+       the commits after it change documents and records
    * - sign-off verdict, ``ohp_port``
-     - PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-       (``signoff run --release``, record 030)
+     - PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults (``signoff run --release``, record 031)
    * - sign-off verdict, ``ohp_top``
-     - FAIL on ``record``, 29 passed; not applicable: frozen, antenna, rebuilt, faults
-       (``signoff run --release``, record 030)
+     - PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults (``signoff run --release``, record 031)
    * - own checks
-     - all pass, two with their open items listed, but the clock mux bench on the
-       layout's delays (299.7 ps at SS at ``u_port3/rx_l2_clk``, against 300 ps); ``make -k
-       own-checks``, then ``make checks`` and ``make flat-timing`` with the open items (record 030)
+     - all pass (``make -k own-checks``, record 031), the partition's utilization with its
+       open item listed
    * - summed IR drop (``make ir-sum``)
-     - PASS, 0.90% on VDD and 0.89% on VSS (limit 2%, record 030)
+     - PASS, 0.90% on VDD and 0.89% on VSS (limit 2%, record 031)
    * - bundle check (``make check-handoff``)
-     - not run for this release
+     - PASS (``check_handoff sources: PASS``, ``check_handoff: PASS``, 46 files; record 031)
    * - SHA-256 of ``MANIFEST.sha256``
-     - none, since ``make handoff`` was not run for this release
+     - ``dfb6b3ccc6c6083853850ac07c772e031b4587919f66c6b7f5d7cb8d0d71b0f7``
    * - SHA-256 of the top's GDS
-     - ``7b65b046af2b0c6c6a0ba25585a9ea19197ddb93e20314c6c747affc5c9f63cc`` (record 030)
+     - ``dd7cbc6f048a830caa8b1cb79eb9f5939edcdeef5c7ce2ead427f866dd6565bb`` (record 031)
    * - SHA-256 of the partition's GDS
-     - ``a957a9c10635ee375f184c7764f05813710cccdeec4d6c7795bff9cf3fc17431`` (record 030)
+     - ``a957a9c10635ee375f184c7764f05813710cccdeec4d6c7795bff9cf3fc17431`` (records 030 and 031)
    * - rows of the pending list
      - none
    * - open items of the own checks
      - ``ohp_port/floorplan/utilization``, 69.4% (5,272 um² of placed cells over 7,598 um²)
-       against 68%, with 67% to 69% allowed; ``ohp_top/flat/scan_shift/hold``, -18.2 ps at SS
-       with the router's pick of the scan reference register (+15.5 ps with openroad's)
+       against 68%, with 67% to 69% allowed
    * - ``make signoff`` from a clean checkout
-     - not run end to end; its steps ran in the working tree's build (record 030),
-       and continuous integration passed on a clean clone of fdea474
+     - not run end to end on this layout; its steps ran in the working tree's build
+       (record 031). Continuous integration (``.ci/run``) on a clean clone of ce2a1e8 with an empty home folder laid out both levels again to the same GDS files and passed. Record 030's layout, whose partition is this release's, passed
+       ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout but for the clock mux bench.
    * - run record of the release
-     - runs/030 (the repairs and their tests in runs/029)
-
+     - runs/031 (the first layout in runs/030, the repairs and their tests in runs/029)
 
 Release 1.2
 ===========

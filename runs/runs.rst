@@ -395,3 +395,12 @@ Area is the cell area without macros, in um2.
      - 268
      - 0
      - 8,351
+   * - 031
+     - ``ohp_top``
+     - release 1.3: the 400G clock trees turned ahead of the muxes, release run
+     - +10.9
+     - 0
+     - +0.7 (shift, FF)
+     - 233
+     - 0
+     - 8,371
