@@ -72,6 +72,28 @@ Continuous integration (``.ci/run``) ran on a clean clone of ce2a1e8 with an emp
 folder, 18:07 to 19:11, exit status 0; its build laid out both levels again to the same two GDS
 files.
 
+Sign-off report excerpts
+------------------------
+
+Items of the two release runs' reports (``build/signoff/LEVEL/report.json``), copied as
+written:
+
+.. code-block:: text
+
+   ohp_port: PASS
+     slack setup/func_400g/SS: 0.006061 ns (at least 0), grp_l2_arm to g_lane[2].g_slice.u_slice.u_arm_sync.sync_first$_DFF_P_/D
+     slack hold/scan_shift/FF: 0.003216 ns (at least 0), grp_l3_arm to g_lane[3].g_slice.u_slice.u_arm_sync.sync_first$_DFF_P_/D
+     ir drop/VSS: 0.55843 % (at most 1), 3.91 mV at _40757_ (58.779, 8.64)
+     routing rules: 0 violations
+     power total: 31.31 mW on the run test=workload, mode func_400g, corner TT
+   ohp_top: PASS
+     slack setup/func_400g/SS: 0.010897 ns (at least 0), mgt_tready to u_mgt.u_readout.mgt_tdata[21]$_DFFE_PP_/D
+     slack hold/func_400g/FF: 0.006715 ns (at least 0), rx_p0_l0_data[1] to lane_data_p0_l0[1]$_DFF_P_/D
+     slack hold/scan_shift/FF: 0.000688 ns (at least 0), scan_in[4] to u_port0/scan_in[0]
+     ir drop/VDD: 0.59571 % (at most 1), 4.17 mV at clkbuf_2_0_0__13224_ (3.186, 284.85)
+     routing rules: 0 violations
+     power total: 308.6 mW on the run test=workload, mode func_400g, corner TT
+
 Figures, record 030's top against this one
 ------------------------------------------
 

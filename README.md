@@ -82,6 +82,7 @@ where the record names none, the commit that added the record:
 | runs/013 | 0062fa9 |
 | runs/019 | 0a0082e |
 | runs/021 | be3b228 (record added) |
+| runs/025 | 5f8ca04 (record added) |
 | runs/029 | b81f81a, 9a8ad26 and 6419e98, as the record gives for each run |
 | runs/030 | 2b65bb5 (first layout of the repaired RTL, clean checkout's release run) |
 | runs/031 | ce2a1e8 (release 1.3; layouts of 9a8ad26's RTL and d0d84ba's flow) |
