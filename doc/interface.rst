@@ -103,13 +103,13 @@ Top ports
      - 1
      - north
      - ``core``
-     - CR from the last CRC-good frame (from release 1.2, 0 while ``locked`` is 0)
+     - CR from the last CRC-good frame, 0 while ``locked`` is 0
    * - ``txs_p{P}_l{L}_acknowledge``
      - out
      - 1
      - north
      - ``core``
-     - CA from the last CRC-good frame (from release 1.2, 0 while ``locked`` is 0)
+     - CA from the last CRC-good frame, 0 while ``locked`` is 0
    * - ``txs_p{P}_l{L}_locked``
      - out
      - 1
@@ -426,13 +426,12 @@ At the partition the same word also carries ``management`` and ``abort``, and
 carries the change. The top removes management words from the fabric bus.
 
 The ``txs`` outputs are levels synchronized into CORE. ``request`` and
-``acknowledge`` come from CRC-good frames. From release 1.2, at the top's pins
-both read 0 in every core cycle in which ``locked`` of the same lane reads 0,
-and in the other cycles they carry CR and CA of the last CRC-good frame. The partition's
+``acknowledge`` come from CRC-good frames. At the top's pins both read 0 in
+every core cycle in which ``locked`` of the same lane reads 0, and in the other
+cycles they carry CR and CA of the last CRC-good frame. The partition's
 ``txs_l{L}_request`` and ``txs_l{L}_acknowledge`` keep their values across a
 lock loss until a port reset, and the top's output stage masks them with
-``locked``. In release 1.1 and earlier the pins keep them across a lock loss
-too, until a port reset. ``txs_calendar`` changes with the first word delivered under a new
+``locked``. ``txs_calendar`` changes with the first word delivered under a new
 calendar and keeps its value while no word is delivered.
 
 

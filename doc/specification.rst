@@ -505,13 +505,12 @@ Output stage
 ------------
 
 The ``fab_*`` and ``txs_*`` outputs of the partitions are registered once more
-at the top beside the east and north edges. From release 1.2, ``request`` and
-``acknowledge`` of each lane are gated with its ``locked`` in front of these
-registers, so both read 0 at the pins in every core cycle in which ``locked``
-reads 0 there. The group alignment keeps reading the partitions' ungated bits.
-The slice keeps CR and CA across a lock loss, and ``SLICE_STATUS`` still shows
-them. Release 1.1 and earlier have no gate, and the pins keep CR and CA across a
-lock loss until a port reset.
+at the top beside the east and north edges. ``request`` and ``acknowledge`` of
+each lane are gated with its ``locked`` in front of these registers, so at the
+pins both read 0 in every core cycle in which ``locked`` reads 0, and carry CR
+and CA of the last CRC-good frame otherwise. The group alignment keeps reading
+the partitions' ungated bits. The slice keeps CR and CA across a lock loss, and
+``SLICE_STATUS`` still shows them.
 The ``mgt_*`` outputs leave from a two-entry
 register slice (output register and skid entry) at the end of the readout, and
 ``mgt_tready`` drives only its control flops and its output select. The top's fabric outputs carry data blocks only. Management words leave the partition
@@ -1115,66 +1114,6 @@ chain, and must catch seven planted faults.
      - 32,448
      - 110
      - 660
-
-The release 1.2 change
-----------------------
-
-Release 1.2 gates ``request`` and ``acknowledge`` in the output stage (see "Output stage") as a
-metal-only change of release 1.1's routed top. The committed RTL, bench and layout scripts stay
-those of release 1.1, and ``eco/eco1`` holds the RTL and bench changes as patches, which
-``make eco1-source`` applies to a copy in the build folder. ``flow/eco1/eco1.tcl`` reads the
-routed top and its extracted parasitics, rewires spare cells, reroutes the touched nets
-incrementally, and writes the database of the flow variant ``eco1``, which the flow's final
-report and GDS steps finish. No cell is added, removed, moved or resized, and the keep-out stays
-clear below M5.
-
-Synthesis of the patched RTL gives each lane X = AND2(not reset, locked), the gate of its locked
-register, and D = AND2(X, bit) for its request and acknowledge registers, where release 1.1
-has D = AND2(not reset, bit). Release 1.1's synthesis also drives the group alignment's
-``request_q`` of each lane from that lane's request gate, and the group alignment must keep
-reading the ungated bit. Each of the 32 output registers therefore takes one of four forms:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 58 10 20
-
-   * - Form
-     - Patch
-     - Bits
-     - Spares
-   * - reset
-     - the bit's gate reads X in place of the reset, X carried through spare buffers at most
-       100 um apart, X itself taking at most 50 um of new wire
-     - 18
-     - 2 BUFx2
-   * - local
-     - a spare NAND2 and inverter beside the bit's gate make X again from the gate's own reset
-       net and the locked net, which spare buffers carry there
-     - 3
-     - 3 NAND2, 3 INVx1, 4 BUFx2
-   * - bit
-     - the bit is cut where it runs beside its lane's locked net, and a spare NAND2 and
-       inverter put AND2(bit, locked) into the cut
-     - 3
-     - 3 NAND2, 3 INVx1
-   * - branch
-     - the request gate stays, and a spare NAND2 and inverter put AND2(gate output, locked) in
-       front of the output register alone, the locked net carried there through spare buffers
-     - 8
-     - 8 NAND2, 8 INVx1, 12 BUFx2
-
-A request bit in the reset, local or bit form gates its shared gate, so its group alignment
-register gets a gate of its own (keep): a spare NAND2 and inverter make AND2(reset, bit) from
-the gate's bit net and a leaf of the reset tree that feeds none of the ECO's gates, which takes
-8 NAND2, 8 INVx1 and 4 BUFx2. A spare buffer follows the inverter where the pair stands more
-than 30 um from its register.
-
-X reads the far end of the reset tree and stands up to 200 um from the bits' gates, so for six
-bits the reset form arrived too late (runs/022). ``flow/eco1/gating.txt`` names those bits with
-the form that met timing. The script then serves the 16 shared request gates least estimated
-slack first, each with the branch or the keep form and the free pair that its estimate prefers
-(runs/026). The ECO uses 66 spare cells (22 NAND2, 22 INVx1 and 22 BUFx2) in 24 groups, and
-``make spare-check`` judges them as used and the 86 untouched groups for their spread.
 
 Timing budgets
 ==============
