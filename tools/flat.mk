@@ -31,7 +31,7 @@ endef
 
 # $(call flat_session,MODE,CORNER,OUT,other inputs): one session, writing OUT/MODE_CORNER.*
 define flat_session
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_PENDING=$(CURDIR)/signoff/open_items \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_PENDING=$(CURDIR)/signoff/pending \
 	FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_SDC=$(CURDIR)/scripts/flat_top.sdc FLAT_CONSTRAINTS=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
