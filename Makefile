@@ -29,14 +29,14 @@ bench:
 .PHONY: port-check top-check
 port-check: $(PORT_RESULTS)/$(PORT_PLACED).def
 	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(PORT_RESULTS)/$(PORT_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/open_items
+	  CHECK_DB=$(PORT_RESULTS)/$(PORT_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	python3 scripts/check_slvt.py $<
 
 top-check: $(TOP_RESULTS)/$(TOP_PLACED).def
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/open_items
+	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan_top \
-	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/open_items
+	  CHECK_DB=$(TOP_RESULTS)/$(TOP_PLACED).odb CHECK_PENDING=$(CURDIR)/signoff/pending
 	python3 scripts/check_slvt.py $<
 
 # spare cells of each placed level, with the faults that their check must catch
@@ -63,7 +63,7 @@ define flow_check
 	  sdc=$$( [ $$mode = flow ] && echo $(2)/6_final.sdc || echo $(CURDIR)/constraints/$(3)_$$mode.sdc ); \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$$mode \
 	    CHECK_DB=$(2)/6_final.odb CHECK_SDC=$$sdc CHECK_LEVEL=$(3) CHECK_MODE=$$mode \
-	    CHECK_PENDING=$(CURDIR)/signoff/open_items || failed=1; \
+	    CHECK_PENDING=$(CURDIR)/signoff/pending || failed=1; \
 	done; exit $${failed:-0}
 endef
 

@@ -5,7 +5,7 @@ IR_SUM_CASES := build/ir_sum_cases
 # summed static IR drop of the top at each partition's pins and the partition's own drop
 .PHONY: ir-sum ir-sum-cases
 ir-sum:
-	python3 scripts/ir_sum.py --top $(IR_SUM_TOP) --port $(IR_SUM_PORT) --pending signoff/open_items
+	python3 scripts/ir_sum.py --top $(IR_SUM_TOP) --port $(IR_SUM_PORT) --pending signoff/pending
 
 # hand-made runs: pin rows and grid points must pass, and a large drop, a truncated file and a
 # partition without a point must fail

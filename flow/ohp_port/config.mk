@@ -70,6 +70,8 @@ export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/scan_enable_tree.tcl
 # spare cells for metal-only changes, a group of five for each 1/SPARE_SHARE logic cells
 export SPARE_SHARE = 0.01
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
+# the die area goal holds the outline, so placement repair sizes for area (runs/032)
+export PLACE_AREA_RECOVERY = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.74

@@ -5,7 +5,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set low [expr {[lindex $strips $lane] + 0.5}]
   set high [expr {[lindex $strips [expr {$lane + 1}]] - 0.5}]
 
-  set_io_pin_constraint -pin_names [get_ports "rx_l${lane}_clk rx_l${lane}_data*"] -region left:$low-$high
+  set_io_pin_constraint -pin_names [get_ports rx_l${lane}_clk] -region left:$low-$high
+  # Each lane's data pins stand in the middle 8 um of its strip. Left free, the placer put lane 1
+  # at the top of its strip and lane 2 at the bottom of its own, and the wires of both ran along
+  # the edge to their registers and overflowed there (runs/032).
+  set middle [expr {($low + $high) / 2}]
+  set_io_pin_constraint -pin_names [get_ports rx_l${lane}_data*] -region left:[expr {$middle - 4}]-[expr {$middle + 4}]
   set_io_pin_constraint -pin_names [get_ports rx_l${lane}_data*] -group -order
 
   set core_outputs [get_ports "fab_l${lane}_* txs_l${lane}_* grp_l${lane}_*"]

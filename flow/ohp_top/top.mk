@@ -5,13 +5,13 @@ TOP_NETLIST ?= build/synth/ohp_top/ohp_top.v
 TOP_FLOW_SDC ?= flow/ohp_top/flow.sdc
 TOP_MODES ?= func_400g func_4x100g
 TOP_FLOW = $(call layout_flow,$(TOP_WORK),$(TOP_RESULTS),$(TOP_CONFIG),$(TOP_NETLIST),$(TOP_FLOW_SDC),\
-  PORT_VIEWS=$(PORT_VIEWS) PORT_GDS=$(PORT_RESULTS)/6_final.gds)
+  PORT_VIEWS=$(PORT_VIEWS) PORT_GDS=$(PORT_RESULTS)/6_final.gds $(TOP_TOOL_SETTINGS))
 
 # the synthesized netlist, the partition's views and the outline arithmetic of both levels
 TOP_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(foreach mode,func_400g func_4x100g scan_shift,constraints/ohp_top_$(mode).sdc) \
   $(filter-out %/image.tcl %/report_modes.tcl,$(sort $(wildcard flow/ohp_top/*.tcl))) flow/ohp_top/config.mk \
   $(filter-out %.py %/image.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk tools/eco_modes.tcl \
-  tools/layout_settings.mk scripts/gds_fixed_dates.py $(filter-out %_typical.lib,$(PORT_VIEW_FILES))
+  tools/layout_settings.mk $(TOP_TOOL_INPUTS) scripts/gds_fixed_dates.py $(filter-out %_typical.lib,$(PORT_VIEW_FILES))
 $(eval $(call content_stamp,$(TOP_WORK)/inputs.sha256,$(TOP_INPUTS)))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_WORK)/inputs.sha256
