@@ -55,7 +55,7 @@ PORT_FLOW = $(call layout_flow,$(PORT_WORK),$(PORT_RESULTS),$(PORT_CONFIG),$(POR
 
 # the notch follows the top's width, so the top's netlist area is an input too
 PORT_INPUTS := $(PORT_NETLIST) $(PORT_FLOW_SDC) $(foreach mode,func_400g func_4x100g scan_shift,constraints/ohp_port_$(mode).sdc) \
-  $(addprefix flow/ohp_port/,config.mk floorplan.tcl pins.tcl pdn.tcl tapcell.tcl strips.tcl strips_release.tcl) \
+  $(addprefix flow/ohp_port/,config.mk floorplan.tcl pins.tcl pdn.tcl tapcell.tcl strips.tcl strips_release.tcl eco_port_margins.tcl) \
   $(filter-out %.py %/image.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*))) build/ohp_port/cell_area.mk build/ohp_top/cell_area.mk tools/eco_modes.tcl \
   tools/layout_settings.mk scripts/gds_fixed_dates.py
 $(eval $(call content_stamp,$(PORT_WORK)/inputs.sha256,$(PORT_INPUTS)))
