@@ -149,17 +149,24 @@ set offset [expr {[um [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2 - [$die
 judge "core_clk at the east middle" [expr {abs($offset) < 2}] [format "%+.2f um" $offset] "within 2 um"
 
 # partition chains on their own scan_in and scan_out bits
+# The walk follows buffers and inverters, and a chain bit reached through an odd count of
+# inverters counts as open. Placement repair may put an inverter pair on a long scan net.
 proc reaches {net target} {
+  set inverted 0
   for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
     if {[lsearch -exact [concat [$net getITerms] [$net getBTerms]] $target] >= 0} {
-      return 1
+      return [expr {!$inverted}]
     }
     set next "NULL"
+    set next_inverts 0
     foreach term [$net getITerms] {
-      if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+      set master [[[$term getInst] getMaster] getName]
+      if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
         set next [[[$term getInst] getFirstOutput] getNet]
+        set next_inverts [string match INV* $master]
       }
     }
+    set inverted [expr {$inverted ^ $next_inverts}]
     set net $next
   }
   return 0
