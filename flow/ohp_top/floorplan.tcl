@@ -93,24 +93,6 @@ foreach layer {M1 M2 M3 M4} {
 }
 set keepout_box [odb::Rect [expr {round($keepout_llx * $dbu)}] [expr {round($keepout_lly * $dbu)}] \
   [expr {round($keepout_urx * $dbu)}] [expr {round($keepout_ury * $dbu)}]]
-
-# The channel between the partitions beside the keep-out keeps no rows west of it, out to the west
-# strip. A cell there reaches the east region only over the keep-out, where M6 is the one
-# horizontal layer left, and the group alignment logic that the placer put there overflowed it
-# (runs/032).
-set keepout_middle [expr {([$keepout_box yMin] + [$keepout_box yMax]) / 2}]
-set channel_lly 0
-set channel_ury [[$block getDieArea] yMax]
-dict for {port inst} $partitions {
-  set box [$inst getBBox]
-  if {[$box yMax] <= $keepout_middle} {
-    set channel_lly [expr {max($channel_lly, [$box yMax])}]
-  } else {
-    set channel_ury [expr {min($channel_ury, [$box yMin])}]
-  }
-}
-set strip_east [expr {round($::env(PORT_X) * $dbu)}]
-
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {![$box overlaps $keepout_box]} {
@@ -123,11 +105,7 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  set west_end [$keepout_box xMin]
-  if {$row_y >= $channel_lly && $row_y < $channel_ury} {
-    set west_end $strip_east
-  }
-  set west_count [expr {($west_end - $row_x) / $pitch}]
+  set west_count [expr {([$keepout_box xMin] - $row_x) / $pitch}]
   set east_x [expr {$row_x + (([$keepout_box xMax] - $row_x + $pitch - 1) / $pitch) * $pitch}]
   set east_count [expr {($row_end - $east_x) / $pitch}]
   foreach {piece x count} [list west $row_x $west_count east $east_x $east_count] {

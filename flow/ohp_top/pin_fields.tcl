@@ -43,3 +43,25 @@ foreach west [lrange $west_edges 1 end] {
       [expr {$west / double($dbu)}] [expr {$row_ury / double($dbu)}]] -max_density $::env(PIN_GAP_DENSITY)
   }
 }
+
+# channel between the partitions beside the keep-out, west of it
+# A cell there reaches the east region only over the keep-out, where M6 is the one horizontal
+# layer left, and the group alignment logic that the placer put there overflowed it (runs/032).
+# The blockage holds for global placement, like those above, since its rows keep their taps.
+set keepout [split $::env(KEEPOUT_AREA)]
+set keepout_middle [expr {([lindex $keepout 1] + [lindex $keepout 3]) / 2.0 * $dbu}]
+set channel_lly 0
+set channel_ury [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ohp_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] <= $keepout_middle} {
+    set channel_lly [expr {max($channel_lly, [$box yMax])}]
+  } else {
+    set channel_ury [expr {min($channel_ury, [$box yMin])}]
+  }
+}
+create_blockage -region [list $::env(PORT_X) [expr {$channel_lly / double($dbu)}] [lindex $keepout 0] \
+  [expr {$channel_ury / double($dbu)}]] -max_density 1
