@@ -78,7 +78,7 @@ proc slice_clock_insert_after {cell sinks} {
   set instance [$block findInst $cell]
   set master [[$instance getMaster] getName]
   regexp {_ASAP7_75t_(\w+)$} $master -> flavour
-  if {![regexp {^BUFx(\d+)} $master -> drive]} {
+  if {![regexp {^(?:BUF|INV)x(\d+)} $master -> drive]} {
     error "slice clock phase: no drive in the name $master"
   }
   set best 2
