@@ -11,8 +11,7 @@ export PRE_FILLCELL_TCL = $(CURDIR)/tools/eco_modes.tcl
 export CTS_TOOL_ARGS = -no_gate_clones
 
 # The top's repairs buffer no nets against switching neighbours. No limit of the design asks for
-# it, sign-off judges no crosstalk, and on the repaired RTL's layouts these cures put 4,700 of
-# the 6,400 buffers of placement and all 6,400 of global routing's repair into the crowded
-# middle rows (runs/032).
+# it and sign-off judges no crosstalk, and these cures took most of the top's repair buffers
+# (runs/032).
 TOP_TOOL_INPUTS = tools/noise_cures.tcl
 TOP_TOOL_SETTINGS = POST_PDN_TCL=$(CURDIR)/tools/noise_cures.tcl
