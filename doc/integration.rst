@@ -11,18 +11,18 @@ ASAP7 and routes on M1 to M7. Its function, ports and registers are defined in
 *Tofana-OHP specification* and *Tofana-OHP ports and registers*. These notes give
 what the chip must provide and what it may rely on at the block's boundary.
 
-These notes describe release 1.3, the current release. Both levels are laid out anew from the
-RTL, which holds release 1.2's change: ``txs_p{P}_l{L}_request`` and
+These notes describe release 1.4, the current release, which is not signed off (see "Open
+items"). Both levels are laid out from the RTL, which holds release 1.2's change: ``txs_p{P}_l{L}_request`` and
 ``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle in which the same lane's
 ``txs_p{P}_l{L}_locked`` reads 0, and otherwise carry CR and CA, so logic that acts on them
-needs no lock qualifier of its own. Release 1.3 changes two functions of the partition at the
+needs no lock qualifier of its own. Release 1.3 changed two functions of the partition at the
 boundary. In 400G mode a change of r ends the frame lock of each slice at the first block from
 its new source lane, with one lock loss, and calendar lock returns only once all 20 slots have
 been written again from the new lane, so a slice no longer tags the new lane's data from the
 old lane's calendar. A block 1 match that comes while the previous group number is still crossing
-into CORE is kept, and ``SLICE_IDS`` gives the newest group number. The GDS, netlists,
-parasitics and views of both levels are this release's (runs/031; the partition's layout
-is that of runs/030).
+into CORE is kept, and ``SLICE_IDS`` gives the newest group number. Release 1.4 keeps that RTL and lays out both
+levels again. The GDS, netlists, parasitics and views of both levels are this release's
+(runs/032).
 
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
@@ -30,8 +30,8 @@ runs/010 and, rebuilt to the same GDS files, to the release run of runs/011,
 where a table names no later record. Release 1.1 (runs/020) keeps the outline,
 pins and keep-out of those layouts and their supply grid with one more M7 strap
 pair (runs/019), and the figures that it measured again name records 012 to 020.
-Release 1.3 keeps the outlines and the keep-out, which the floorplan check reads
-again in runs/031, and the figures measured on its layouts name record 031. The
+Release 1.4 keeps the outlines and the keep-out, which the floorplan check reads
+again in runs/032, and the figures measured on its layouts name record 032. The
 pin placer places the pins again with each layout, within the bands given under
 "Outline and pins", so the pin positions of this release are those of its LEF
 abstract, and the spans in that section were measured on the layout of runs/009.
@@ -134,34 +134,34 @@ insertion delays below or allow for the difference in its own paths.
      - Source
    * - insertion delay of the receive clocks, top pin to registers
      - 765 ps
-     - 467.0 ps
-     - 254.5 ps
-     - ``make flat-timing``, runs/031
+     - 450.0 ps
+     - 251.2 ps
+     - ``make flat-timing``, runs/032
    * - insertion delay of CORE, top pin to registers
      - 650 ps
-     - 343.1 ps
-     - 211.8 ps
-     - ``make flat-timing``, runs/031
+     - 358.2 ps
+     - 217.0 ps
+     - ``make flat-timing``, runs/032
    * - skew in a receive domain
      - 60 ps
-     - 29.7 ps
-     - 24.0 ps
-     - ``make flat-timing``, runs/031
+     - 30.4 ps
+     - 26.0 ps
+     - ``make flat-timing``, runs/032
    * - CORE skew, the SRAM clock pins included
      - 120 ps
-     - 32.2 ps
-     - 25.7 ps
-     - ``make flat-timing``, runs/031
+     - 25.4 ps
+     - 18.4 ps
+     - ``make flat-timing``, runs/032
    * - port registers of the functional clocks about their mean
      - 25 ps
-     - 13.7 ps
-     - 11.3 ps
-     - ``make flat-timing``, runs/031
+     - 16.0 ps
+     - 15.0 ps
+     - ``make flat-timing``, runs/032
    * - port registers of the shift clock about its mean
      - 200 ps
-     - 41.7 ps
-     - 40.9 ps
-     - ``make flat-timing``, runs/031
+     - 45.3 ps
+     - 37.2 ps
+     - ``make flat-timing``, runs/032
 
 
 Resets and power-up
@@ -538,23 +538,24 @@ straps adds to it.
      - Limit
      - Source
    * - partition, from its M6 pins
-     - 0.47% (3.29 mV)
-     - 0.56% (3.91 mV)
+     - 0.45% (3.13 mV)
+     - 0.49% (3.45 mV)
      - 1%
-     - sign-off, runs/031
+     - sign-off, runs/032
    * - top, from its M7 straps
-     - 0.60% (4.17 mV)
-     - 0.52% (3.65 mV)
+     - 0.57% (3.97 mV)
+     - 0.61% (4.24 mV)
      - 1%
-     - sign-off, runs/031
+     - sign-off, runs/032
    * - summed through both levels
-     - 0.90%
-     - 0.89%
+     - 0.87%
+     - 0.82%
      - 2%
-     - ``make ir-sum``, runs/031
+     - ``make ir-sum``, runs/032
 
-The top's worst drop stands at a clock buffer of its own in the west strip. At
-the partitions' supply pins it is 3.02 mV on VDD and 2.31 mV on VSS (runs/031).
+The top's worst drop stands at clock buffers of its own, on VSS at the root of
+the SRAM clock tree in the east region and on VDD in the west strip. At
+the partitions' supply pins it is 2.99 mV on VDD and 2.29 mV on VSS (runs/032).
 The summed row adds the
 top's drop at the partition pins to the partition's own worst drop. The SRAM
 current rests on the assumed SRAM power given under "Power". The figures are
@@ -576,11 +577,11 @@ not counted.
      - Power
      - Source
    * - top's run in all, four partitions and 16 SRAMs included
-     - 308.6 mW
-     - sign-off, runs/031
+     - 303.3 mW
+     - sign-off, runs/032
    * - one partition, its own run
-     - 31.3 mW
-     - sign-off, runs/031
+     - 31.0 mW
+     - sign-off, runs/032
 
 The top's run takes each partition's power from the partition's own sign-off
 run, and each SRAM from its Liberty view plus the 4 mW that the specification
@@ -787,8 +788,8 @@ groups are spread over the rows is described under "Spare cells" in
 
 The gates, the tie cells and the tie nets are marked dont_touch, and the flops
 are not. A metal-only change must clear dont_touch on the spare cell and on its
-tie net before it reconnects a pin. Release 1.3 uses no spare cell. Every group is free, and
-the spare check of runs/031 counts 16, 17, 13 and 10 groups in the south-west, south-east,
+tie net before it reconnects a pin. Release 1.4 uses no spare cell. Every group is free, and
+the spare check of runs/032 counts 17, 16, 11 and 12 groups in the south-west, south-east,
 north-west and north-east quarters of each partition and 17, 40, 19 and 34 in those of the top.
 The block's equivalence with its RTL is
 proved with ``scan_en`` held at 0 and registers matched freely, and the spare
@@ -879,10 +880,10 @@ The view times the block as one cell, and its arcs hold the block's own clock
 insertion delay, so the chip's paths are timed through to the block's
 registers and the budgets are not needed there.
 
-Against flat timing at the block's ports, the top's views agree within -6.3 ps
-to +5.1 ps (both scan_shift at SS) over every mode at SS, TT and FF,
+Against flat timing at the block's ports, the top's views agree within -6.1 ps
+(management setup, functional, SS) to +6.2 ps (scan hold, TT) over every mode at SS, TT and FF,
 where the chains of the partitions pass through the partition's views
-(runs/031, ``doc/timing_views.rst``). A single view with the
+(runs/032, ``doc/timing_views.rst``). A single view with the
 mode pins free was up to 54.0 ps pessimistic at the lane inputs and up to
 14.0 ps optimistic at the chain outputs in shift (runs/016). Each port's figures
 are in *Tofana-OHP timing view accuracy*, section "Views of the top".
@@ -946,8 +947,9 @@ following hold:
 Open items
 ==========
 
-The sign-off's pending list is empty at release 1.3 (record 031). The hand-off views and the
-layout have the following limits.
+Release 1.4 is not signed off. ``signoff/pending`` holds two rows of the project's own checks,
+the partition's utilization and flat timing's shift hold at FF, both in the table below with
+the other limits of the hand-off views and the layout (record 032).
 
 .. list-table::
    :header-rows: 1
@@ -962,9 +964,9 @@ layout have the following limits.
      - A chip-level power or IR run that reads the partition's views gets no
        power for the partitions. The block's own runs take it from the
        partition's sign-off, see "Power".
-   * - Global routing of the top hands 233 tracks of overflow to the detailed
-       router, on the horizontal layers along the west pin edges of SRAM
-       columns 0 and 1 in the two middle rows (runs/013, runs/019, runs/031).
+   * - Global routing of the top hands 54 tracks of overflow to the detailed
+       router, on the horizontal layers, 45 of them along the west pin edge of SRAM
+       column 1 in the two middle rows (runs/013, runs/019, runs/032).
      - None at the boundary. The detailed router finishes with no violation.
        The overflow lies under the fabric buses of P1 and P2 and can lengthen
        wires in a later ECO there.
@@ -983,10 +985,12 @@ layout have the following limits.
        in flat timing than in the top's own reading, and flat hold at nine
        outputs read -13.3 ps in shift at SS (runs/023), and on the first layout
        of release 1.3's top -18.2 ps at 294 outputs (runs/030). On release
-       1.3's top flat hold in shift reads +23.5 ps at SS and +1.3 ps at FF with
-       that pick (runs/031).
-   * - The partition's cells fill 69.4% of its core (5,272 of 7,598 um²), above
-       the 67% to 69% that the floorplan check allows. The repairs of release 1.3
-       added 257 synthesized cells, and the die area goal of 8,625 um² keeps the
-       outline at 131.22 × 65.61 um (runs/030).
+       1.4's top flat hold in shift reads +4.4 ps at SS and -0.06 ps at FF with
+       that pick, at ``scan_in[0]`` into the first flop of its chain, where
+       sign-off reads +2.7 ps and openroad's pick +3.6 ps; the row stands in
+       ``signoff/pending`` (runs/032).
+   * - The partition's cells fill 69.1% of its core (5,252 of 7,598 um²), above
+       the 67% to 69% that the floorplan check allows, and the row stands in
+       ``signoff/pending``. The repairs of release 1.3 added 96 registers, and the
+       die area goal of 8,625 um² keeps the outline at 131.22 × 65.61 um (runs/032).
      - None at the boundary. The partition has less room for a later change.

@@ -9,6 +9,61 @@ the hand-off views are used and what the hand-off leaves open are given in
 *Tofana-OHP integration notes*.
 
 
+Release 1.4
+===========
+
+Release 1.4 keeps the RTL of release 1.3 (commit 9a8ad26) and lays out both levels again. The
+design is not signed off in this release: the partition's cells fill 69.1% of its core, against
+68% with 67% to 69% allowed, and the row stands in ``signoff/pending`` with its cause, as does
+flat timing's shift hold of -0.06 ps at FF at the top's first chain flop.
+
+The partition's placement repair now sizes for area once setup is met, which took its placed
+cells from 5,272 to 5,252 um², and each lane's data pins stand in the middle of its strip. The
+routed-layout repair holds the partition's arm inputs 10 ps beyond its hold margin in shift. At
+the top, the router no longer buffers nets against switching neighbours, which no limit asks
+for, and global placement keeps cells out of the channel west of the keep-out. The top hands 54
+tracks of global-route overflow to detailed routing (release 1.3: 233) and the partition 2
+(6), both still above the targets of 11 and 1. The own checks read ``signoff/pending`` again,
+and the second list of open items that release 1.3 used is gone. Record 032 gives the causes,
+the attempts and the runs.
+
+Rebuilding
+----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the release commit builds both
+levels from the RTL to GDS and runs the own checks, both sign-offs and the summed IR drop.
+``make handoff`` and ``make check-handoff`` write and check the bundle, which holds the same
+files as release 1.3's.
+
+Release record
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Entry
+     - Value
+   * - release commit
+     - e6a325e (the flow of 911291d with the inverter leaf driver change of 65a9f08, the
+       record of ``runs/signoff.csv``); the commits after it change documents and records
+   * - sign-off with the record, working tree's build
+     - ``ohp_port`` PASS, 27 passed; ``ohp_top`` PASS, 29 passed (record 032)
+   * - summed IR drop (``make ir-sum``)
+     - PASS, 0.87% on VDD and 0.82% on VSS (limit 2%, record 032)
+   * - rows of the pending list
+     - ``ohp_port/floorplan/utilization`` (69.1%) and ``ohp_top/flat/scan_shift/hold``
+       (-0.06 ps), the project's own checks; the design is not signed off
+   * - SHA-256 of the top's GDS
+     - ``35044c4999244fc32f01b3c8c679bebf6f935a84f4ec9a2c0443813b4e8a7989`` (record 032)
+   * - SHA-256 of the partition's GDS
+     - ``e96d86b6d760c9a431131dfacbe08a34375ca1482ad7ecddd4df849ca40d18fa`` (record 032)
+   * - continuous integration
+     - ``.ci/run`` on a clean clone of 8883f0b, empty home folder, exit 0, the same GDS files
+   * - run record of the release
+     - runs/032
+
+
 Release 1.3
 ===========
 
@@ -36,8 +91,8 @@ offset of earlier layouts the VSS strap fell 0.19 um inside the notch, so the ra
 east of it were fed from one end, and sign-off read 1.016% VSS drop there on a first layout of
 the repaired RTL, against the 1% limit. No spare cell is used, so the 56 groups of the partition
 and the 110 of the top are all free again. The partition's cells fill 69.4% of its core, above
-the 67% to 69% that the floorplan check allows, and the item stands among the open items of the
-own checks.
+the 67% to 69% that the floorplan check allows. The item stood in a second list of open items
+that the own checks read, not in ``signoff/pending``, which release 1.4 corrects.
 
 The top's post-tree step now turns each 400G clock's tree from its test mux to the clock muxes
 too, as it turns the slice trees behind the muxes. On the first layout of the repaired RTL the
@@ -112,7 +167,7 @@ Release 1.2 changes one function at the top's pins: ``txs_p{P}_l{L}_request`` an
 release 1.1 they kept the CR and CA of the last CRC-good frame across a lock loss until a port
 reset, so the transmit side could acknowledge a request that the far end no longer made. The
 change is a metal-only ECO of release 1.1's routed top from its spare cells, with the partition
-of release 1.1 (see "The release 1.2 change" in *Tofana-OHP specification*). Records 021 to 028
+of release 1.1, whose patches and scripts run at commit 1fb9a1b. Records 021 to 028
 give the runs; record 028 is the release run. Both levels pass ``signoff run --release`` from
 the release commit 1fb9a1b.
 

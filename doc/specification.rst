@@ -1107,11 +1107,11 @@ chain, and must catch seven planted faults.
      - Groups
      - Spare cells with ties
    * - partition
-     - 27,882
+     - 27,961
      - 56
      - 336
    * - top
-     - 32,448
+     - 32,460
      - 110
      - 660
 

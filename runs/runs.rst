@@ -404,3 +404,21 @@ Area is the cell area without macros, in um2.
      - 233
      - 0
      - 8,371
+   * - 032
+     - ``ohp_port``
+     - area recovery at placement, lane pins in their strips' middles, arm margin; signed off with the record (utilization listed)
+     - +6.6
+     - 0
+     - +0.3 (shift, FF)
+     - 2
+     - 0
+     - 5,442
+   * - 032
+     - ``ohp_top``
+     - noise cures off, no cells west of the keep-out; signed off with the record
+     - +7.8
+     - 0
+     - +2.7 (shift, FF)
+     - 54
+     - 0
+     - 7,153
