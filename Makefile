@@ -125,7 +125,7 @@ top-congestion-map: $(TOP_RESULTS)/5_1_grt.def
 own-checks: checks port-flow-check top-flow-check own-simulations own-timing view-accuracy view-accuracy-bad \
   keepout-place keepout-place-bad clock-checks
 
-# SIGNOFF_ARGS=--release makes it the release run, which needs an empty signoff/pending
+# SIGNOFF_ARGS=--release makes it the release run, which takes no row of sign-off's own in signoff/pending
 SIGNOFF_ARGS ?=
 signoff: port-views top-views top-out
 	status=0; \

@@ -47,10 +47,15 @@ Release record
    * - release commit
      - e6a325e (the flow of 911291d with the inverter leaf driver change of 65a9f08, the
        record of ``runs/signoff.csv``); the commits after it change documents and records
-   * - sign-off with the record, working tree's build
-     - ``ohp_port`` PASS, 27 passed; ``ohp_top`` PASS, 29 passed (record 032)
+   * - sign-off verdict, ``ohp_port``
+     - PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+       (``make signoff SIGNOFF_ARGS=--release`` on a clean clone of e6a325e, record 032)
+   * - sign-off verdict, ``ohp_top``
+     - PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults (the same run)
+   * - own checks
+     - all pass in the same run, with the two rows of the pending list listed
    * - summed IR drop (``make ir-sum``)
-     - PASS, 0.87% on VDD and 0.82% on VSS (limit 2%, record 032)
+     - PASS, 0.87% on VDD and 0.82% on VSS (limit 2%, the same run and the working tree's build, record 032)
    * - rows of the pending list
      - ``ohp_port/floorplan/utilization`` (69.1%) and ``ohp_top/flat/scan_shift/hold``
        (-0.06 ps), the project's own checks; the design is not signed off

@@ -253,7 +253,18 @@ Partition GDS SHA-256 ``e96d86b6d760c9a431131dfacbe08a34375ca1482ad7ecddd4df849c
 Continuous integration (``.ci/run``) ran on a clean clone of 8883f0b with an empty home folder,
 01:52 to 02:30, exit status 0, and laid out both levels again to the same two GDS files, after
 the slice clock phase step's change for inverter leaf drivers and the settings' comment. ``make synth && make signoff
-SIGNOFF_ARGS=--release`` on a clean clone of e6a325e (from 01:57) rebuilt the same two GDS files.
+SIGNOFF_ARGS=--release`` on a clean clone of e6a325e, 01:57 to 04:02, rebuilt the same two GDS
+files and exited with status 0: the own checks passed with the two rows of ``signoff/pending``
+listed, ``make ir-sum`` passed (0.87% on VDD, 0.82% on VSS), and the release runs read
+
+.. code-block:: text
+
+   SIGNOFF PASS ohp_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ohp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off takes only its own rows (keys with a colon) as open items, and ``signoff/pending`` holds
+none, so the release runs pass while the project's two rows keep the design from being signed
+off.
 
 Sign-off report excerpts (``build/signoff/LEVEL/report.json`` of the record runs):
 

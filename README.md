@@ -33,7 +33,7 @@ run (`runs/NNN`). Both levels were laid out from the RTL of commit 9a8ad26 and t
 911291d in the working tree's build, and judged there by the runs of record 032: the own checks
 (`make -k own-checks`, flat timing again after its row was listed), `signoff run --record` on
 each level (commit e6a325e holds the record) and `make ir-sum`. They judged the GDS files
-`e96d86b6…` (partition) and `35044c49…` (top). `make synth && make signoff SIGNOFF_ARGS=--release` on a clean clone of e6a325e rebuilt both GDS files byte for byte. Figures that rest on the SRAM's
+`e96d86b6…` (partition) and `35044c49…` (top). `make synth && make signoff SIGNOFF_ARGS=--release` on a clean clone of e6a325e rebuilt both GDS files byte for byte and passed: `SIGNOFF PASS` at both levels, the own checks with the two listed rows, and the summed IR drop (record 032). Figures that rest on the SRAM's
 typical-only view or on the partition's timing views are estimates. The items that are not met
 stand in `signoff/pending` with their figures and causes.
 
@@ -94,8 +94,8 @@ What is closed: the RTL with the repairs of record 029, the reference model and 
 testbench with the phases that show both faults and `make bench-repair-base`, the lane latency
 bench, the clock mux simulation at RTL level and on the layout's delays, the slice clock phase at
 every register behind the muxes, constraints for all three modes at both levels, synthesis, both
-levels to GDS at outlines inside their die-area goals, spare cells, both levels' sign-off with
-the record renewed (record 032), scan shift with the discarded captures held at X, the four-state
+levels to GDS at outlines inside their die-area goals, spare cells, both release runs from a
+clean checkout (record 032), scan shift with the discarded captures held at X, the four-state
 run after reset, the summed IR check, the hand-off bundle with the keep-out open in the top's
 abstract and its check (`make handoff`, see `doc/release.rst`), the keep-out placement, the timing
 views of every mode with their accuracy table at SS, TT and FF (`doc/timing_views.rst`) and the
