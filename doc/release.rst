@@ -56,6 +56,10 @@ Release record
      - all pass in the same run, with the two rows of the pending list listed
    * - summed IR drop (``make ir-sum``)
      - PASS, 0.87% on VDD and 0.82% on VSS (limit 2%, the same run and the working tree's build, record 032)
+   * - bundle check (``make handoff check-handoff`` in the release run's clone)
+     - PASS (``check_handoff: PASS``, 46 files, the manifest matching; record 032)
+   * - SHA-256 of ``MANIFEST.sha256``
+     - ``27a813d8d3a0ca84f515b015337d4dac1dab69c081be434bd3a787c32dc4c32a``
    * - rows of the pending list
      - ``ohp_port/floorplan/utilization`` (69.1%) and ``ohp_top/flat/scan_shift/hold``
        (-0.06 ps), the project's own checks; the design is not signed off

@@ -344,4 +344,5 @@ Turning SRAM column 0 (design review finding 19) was not tried. The partition's 
 brought to 1 and the top's not to 11. Each attempt on the top's overflow was judged on one global
 route, since the runs repeat exactly at 8 threads, and the figures move by hundreds of tracks with
 small changes of the inputs, so the effect of each change alone is not known better than that.
-The hand-off bundle was not written again or checked on these layouts in the working tree.
+``make handoff check-handoff`` ran in the release run's clone after it (04:12 to 04:30): 46 files,
+``check_handoff: PASS``, ``MANIFEST.sha256`` ``27a813d8…``. ``make check-handoff-bad`` was not run.
