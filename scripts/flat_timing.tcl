@@ -254,7 +254,7 @@ foreach {delay name} $worst_ends {
   append report $text
 }
 
-# each chain output in shift, whose hold budget rests on the reference register
+# each chain output and input in shift, whose hold budgets rest on the reference register
 if {$mode eq "scan_shift"} {
   append report "\nchain outputs, worst slack in ps\n"
   append report [format "  %-14s %8s %8s\n" port hold setup]
@@ -264,6 +264,18 @@ if {$mode eq "scan_shift"} {
     set slacks {}
     foreach delay {min max} {
       set paths [find_timing_paths -path_delay $delay -to $port]
+      lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    append report [format "  %-14s %8s %8s\n" $name {*}$slacks]
+  }
+  append report "\nchain inputs, worst slack in ps\n"
+  append report [format "  %-14s %8s %8s\n" port hold setup]
+  set inputs [lsort -dictionary -index 0 [lmap port [get_ports scan_in*] {list [get_full_name $port] $port}]]
+  foreach pair $inputs {
+    lassign $pair name port
+    set slacks {}
+    foreach delay {min max} {
+      set paths [find_timing_paths -path_delay $delay -from $port]
       lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
     }
     append report [format "  %-14s %8s %8s\n" $name {*}$slacks]
