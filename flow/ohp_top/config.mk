@@ -134,7 +134,8 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export ECO_MODES = func_400g func_4x100g scan_shift
 export ECO_SETUP_MARGIN = 6
 export ECO_HOLD_MARGIN = 4
-# more hold on the chain outputs in shift, since their budget rests on the pick of a reference register
+# more hold on the chain ports and the inputs timed in shift, since their budget rests on the pick of a
+# reference register
 export ECO_PORT_MARGINS = $(TOP_FLOW_DIR)/eco_port_margins.tcl
 
 export NUM_CORES = 8

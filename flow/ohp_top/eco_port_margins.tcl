@@ -14,6 +14,14 @@ set_output_delay {*}[at_mean_arrival scan] -min -17 -add_delay [get_ports scan_o
 # its 4 ps margin. Repair holds them 17 ps beyond its margin as well.
 set_input_delay {*}[at_mean_arrival scan] -min -17 -add_delay [get_ports {ring_in_* mgt_tready}]
 
+# chain inputs and lane data inputs during shift
+# Their hold budget counts from the same pick. On the top of runs/032 this stage left every chain
+# input above its 4 ps margin with its own pick, where sign-off read scan_in[0] at +2.7 ps at FF
+# (u_mgt.g_buffer[1].u_writer.payload[32]) and flat timing read it at -0.06 ps with the router's
+# pick, whose register is clocked 45 ps before that flop. Repair holds the chain inputs, and the
+# lane data inputs, whose budget in shift counts from the same register, 17 ps beyond its margin.
+set_input_delay {*}[at_mean_arrival scan] -min -17 -add_delay [get_ports {scan_in* rx_p*_l*_data*}]
+
 # core reset into the partitions, every mode
 # The partition's timing view folds its own clock latency into the check at its core_rst_n pin,
 # so the top's bound of 625 ps from core_rst_n leaves the path through the partition to its
