@@ -28,15 +28,15 @@ ohp_top,bench_latency_max_ns,6.332
 ohp_top,bench_management_blocks,2319
 ohp_top,bench_overhead_blocks_offered,672
 ohp_top,bench_throughput_gbps,1600
-ohp_top,cell_area_um2,7152.92
+ohp_top,cell_area_um2,7153.01
 ohp_top,core_area_um2,86288.4
 ohp_top,die_area_um2,87646.7
 ohp_top,excepted_endpoints,1802
 ohp_top,exceptions,56
-ohp_top,hold_slack_ns,0.002668
+ohp_top,hold_slack_ns,0.006696
 ohp_top,max_delays_ns,0.625
 ohp_top,period_ns,0.63993
-ohp_top,power_mw,303.27
+ohp_top,power_mw,303.269
 ohp_top,setup_slack_ns,0.00782
 ohp_top,synth_cells,32441
 ohp_top,timed_endpoints,75543
