@@ -11,7 +11,7 @@ ASAP7 and routes on M1 to M7. Its function, ports and registers are defined in
 *Tofana-OHP specification* and *Tofana-OHP ports and registers*. These notes give
 what the chip must provide and what it may rely on at the block's boundary.
 
-These notes describe release 1.4, the current release, which is not signed off (see "Open
+These notes describe release 1.5, the current release, which is not signed off (see "Open
 items"). Both levels are laid out from the RTL, which holds release 1.2's change: ``txs_p{P}_l{L}_request`` and
 ``txs_p{P}_l{L}_acknowledge`` read 0 in every core cycle in which the same lane's
 ``txs_p{P}_l{L}_locked`` reads 0, and otherwise carry CR and CA, so logic that acts on them
@@ -20,9 +20,11 @@ boundary. In 400G mode a change of r ends the frame lock of each slice at the fi
 its new source lane, with one lock loss, and calendar lock returns only once all 20 slots have
 been written again from the new lane, so a slice no longer tags the new lane's data from the
 old lane's calendar. A block 1 match that comes while the previous group number is still crossing
-into CORE is kept, and ``SLICE_IDS`` gives the newest group number. Release 1.4 keeps that RTL and lays out both
-levels again. The GDS, netlists, parasitics and views of both levels are this release's
-(runs/032).
+into CORE is kept, and ``SLICE_IDS`` gives the newest group number. Release 1.4 kept that RTL and laid out both
+levels again; release 1.5 keeps release 1.4's partition and lays out the top again, with the
+layout's repair holding the chain inputs and lane data inputs in shift beyond its hold margin
+(runs/033). The GDS, netlists, parasitics and views of both levels are this release's
+(runs/032 for the partition, runs/033 for the top).
 
 Measured figures come from the layouts and runs named in each table. Layout
 figures are measured on the layouts of runs/009, which went to sign-off in
@@ -30,8 +32,9 @@ runs/010 and, rebuilt to the same GDS files, to the release run of runs/011,
 where a table names no later record. Release 1.1 (runs/020) keeps the outline,
 pins and keep-out of those layouts and their supply grid with one more M7 strap
 pair (runs/019), and the figures that it measured again name records 012 to 020.
-Release 1.4 keeps the outlines and the keep-out, which the floorplan check reads
-again in runs/032, and the figures measured on its layouts name record 032. The
+Releases 1.4 and 1.5 keep the outlines and the keep-out, which the floorplan check reads
+again in runs/032 and runs/033, and the figures measured on their layouts name record 032,
+or record 033 where they were measured again on release 1.5's top. The
 pin placer places the pins again with each layout, within the bands given under
 "Outline and pins", so the pin positions of this release are those of its LEF
 abstract, and the spans in that section were measured on the layout of runs/009.
@@ -136,32 +139,32 @@ insertion delays below or allow for the difference in its own paths.
      - 765 ps
      - 450.0 ps
      - 251.2 ps
-     - ``make flat-timing``, runs/032
+     - ``make flat-timing``, runs/033
    * - insertion delay of CORE, top pin to registers
      - 650 ps
      - 358.2 ps
      - 217.0 ps
-     - ``make flat-timing``, runs/032
+     - ``make flat-timing``, runs/033
    * - skew in a receive domain
      - 60 ps
      - 30.4 ps
      - 26.0 ps
-     - ``make flat-timing``, runs/032
+     - ``make flat-timing``, runs/033
    * - CORE skew, the SRAM clock pins included
      - 120 ps
      - 25.4 ps
      - 18.4 ps
-     - ``make flat-timing``, runs/032
+     - ``make flat-timing``, runs/033
    * - port registers of the functional clocks about their mean
      - 25 ps
      - 16.0 ps
      - 15.0 ps
-     - ``make flat-timing``, runs/032
+     - ``make flat-timing``, runs/033
    * - port registers of the shift clock about its mean
      - 200 ps
      - 45.3 ps
      - 37.2 ps
-     - ``make flat-timing``, runs/032
+     - ``make flat-timing``, runs/033
 
 
 Resets and power-up
@@ -546,16 +549,16 @@ straps adds to it.
      - 0.57% (3.97 mV)
      - 0.61% (4.24 mV)
      - 1%
-     - sign-off, runs/032
+     - sign-off, runs/033
    * - summed through both levels
      - 0.87%
      - 0.82%
      - 2%
-     - ``make ir-sum``, runs/032
+     - ``make ir-sum``, runs/033
 
 The top's worst drop stands at clock buffers of its own, on VSS at the root of
 the SRAM clock tree in the east region and on VDD in the west strip. At
-the partitions' supply pins it is 2.99 mV on VDD and 2.29 mV on VSS (runs/032).
+the partitions' supply pins it is 2.99 mV on VDD and 2.29 mV on VSS (runs/033).
 The summed row adds the
 top's drop at the partition pins to the partition's own worst drop. The SRAM
 current rests on the assumed SRAM power given under "Power". The figures are
@@ -578,7 +581,7 @@ not counted.
      - Source
    * - top's run in all, four partitions and 16 SRAMs included
      - 303.3 mW
-     - sign-off, runs/032
+     - sign-off, runs/033
    * - one partition, its own run
      - 31.0 mW
      - sign-off, runs/032
@@ -788,8 +791,8 @@ groups are spread over the rows is described under "Spare cells" in
 
 The gates, the tie cells and the tie nets are marked dont_touch, and the flops
 are not. A metal-only change must clear dont_touch on the spare cell and on its
-tie net before it reconnects a pin. Release 1.4 uses no spare cell. Every group is free, and
-the spare check of runs/032 counts 17, 16, 11 and 12 groups in the south-west, south-east,
+tie net before it reconnects a pin. Release 1.5 uses no spare cell. Every group is free, and
+the spare check of runs/033 counts 17, 16, 11 and 12 groups in the south-west, south-east,
 north-west and north-east quarters of each partition and 17, 40, 19 and 34 in those of the top.
 The block's equivalence with its RTL is
 proved with ``scan_en`` held at 0 and registers matched freely, and the spare
@@ -881,9 +884,9 @@ insertion delay, so the chip's paths are timed through to the block's
 registers and the budgets are not needed there.
 
 Against flat timing at the block's ports, the top's views agree within -6.1 ps
-(management setup, functional, SS) to +6.2 ps (scan hold, TT) over every mode at SS, TT and FF,
+(management setup, functional, SS) to +2.4 ps (scan hold, SS) over every mode at SS, TT and FF,
 where the chains of the partitions pass through the partition's views
-(runs/032, ``doc/timing_views.rst``). A single view with the
+(runs/033, ``doc/timing_views.rst``). A single view with the
 mode pins free was up to 54.0 ps pessimistic at the lane inputs and up to
 14.0 ps optimistic at the chain outputs in shift (runs/016). Each port's figures
 are in *Tofana-OHP timing view accuracy*, section "Views of the top".
@@ -947,9 +950,9 @@ following hold:
 Open items
 ==========
 
-Release 1.4 is not signed off. ``signoff/pending`` holds two rows of the project's own checks,
-the partition's utilization and flat timing's shift hold at FF, both in the table below with
-the other limits of the hand-off views and the layout (record 032).
+Release 1.5 is not signed off. ``signoff/pending`` holds one row of the project's own checks,
+the partition's utilization, in the table below with the other limits of the hand-off views and
+the layout (records 032 and 033).
 
 .. list-table::
    :header-rows: 1
@@ -966,7 +969,7 @@ the other limits of the hand-off views and the layout (record 032).
        partition's sign-off, see "Power".
    * - Global routing of the top hands 54 tracks of overflow to the detailed
        router, on the horizontal layers, 45 of them along the west pin edge of SRAM
-       column 1 in the two middle rows (runs/013, runs/019, runs/032).
+       column 1 in the two middle rows (runs/013, runs/019, runs/032, runs/033).
      - None at the boundary. The detailed router finishes with no violation.
        The overflow lies under the fabric buses of P1 and P2 and can lengthen
        wires in a later ECO there.
@@ -978,17 +981,17 @@ the other limits of the hand-off views and the layout (record 032).
        registers reads the scan inputs' hold that much tighter (runs/011).
        The register is picked among many within a few picoseconds of the
        mean, and openroad's timer picks one 6.4 ps later at FF in shift. The
-       layout's repair holds the chain outputs 17 ps beyond its margin in
-       shift, and flat timing reads them at +16.8 ps or more with that pick
-       (runs/014). Other ports' budgets were not widened. On the first ECO top
+       layout's repair holds the chain ports, the lane data and ring inputs
+       and ``mgt_tready`` 17 ps beyond its margin in shift; the budgets that
+       the hand-off constraints give stay as they are. On the first ECO top
        of release 1.2 the pick for ``scan`` moved to a lane register 44 ps later
        in flat timing than in the top's own reading, and flat hold at nine
-       outputs read -13.3 ps in shift at SS (runs/023), and on the first layout
-       of release 1.3's top -18.2 ps at 294 outputs (runs/030). On release
-       1.4's top flat hold in shift reads +4.4 ps at SS and -0.06 ps at FF with
-       that pick, at ``scan_in[0]`` into the first flop of its chain, where
-       sign-off reads +2.7 ps and openroad's pick +3.6 ps; the row stands in
-       ``signoff/pending`` (runs/032).
+       outputs read -13.3 ps in shift at SS (runs/023), on the first layout
+       of release 1.3's top -18.2 ps at 294 outputs (runs/030), and on release
+       1.4's top -0.06 ps at FF at ``scan_in[0]`` (runs/032). On release 1.5's
+       top flat hold in shift reads +10.0 ps at SS and +8.6 ps at FF with the
+       router's pick, the chain inputs +10.7 ps and the chain outputs +37.1 ps
+       or more at FF (runs/033).
    * - The partition's cells fill 69.1% of its core (5,252 of 7,598 um²), above
        the 67% to 69% that the floorplan check allows, and the row stands in
        ``signoff/pending``. The repairs of release 1.3 added 96 registers, and the

@@ -9,6 +9,68 @@ the hand-off views are used and what the hand-off leaves open are given in
 *Tofana-OHP integration notes*.
 
 
+Release 1.5
+===========
+
+Release 1.5 keeps the RTL of release 1.3 (commit 9a8ad26) and release 1.4's partition, and
+lays out the top again. The top's routed-layout repair now holds its chain inputs and lane data
+inputs in shift 17 ps beyond its hold margin, as it already held the chain outputs and the ring
+inputs, since their hold budget counts from the register that a timer picks for the shift
+clock's mean arrival. On release 1.4's top flat timing read -0.06 ps of shift hold at FF from
+``scan_in[0]`` to the first flop of its chain; it now reads +8.6 ps at FF and +10.0 ps at SS
+(``scan_in[0]`` +12.1 ps), and the row is gone from ``signoff/pending``. Placement, the clock
+tree and the routes ahead of the repair are release 1.4's, so its global-route overflow (54
+tracks at the top, 2 in the partition) stays. The design is not signed off in this release:
+the partition's cells fill 69.1% of its core, against 68% with 67% to 69% allowed, and that row
+stands in ``signoff/pending`` with its cause. Record 033 gives the cause, the change and the runs.
+
+Rebuilding
+----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the release commit builds both
+levels from the RTL to GDS and runs the own checks, both sign-offs and the summed IR drop.
+``make handoff`` and ``make check-handoff`` write and check the bundle, which holds the same
+files as release 1.4's.
+
+Release record
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Entry
+     - Value
+   * - release commit
+     - 8d1811f (the flow of 6db1c22, the record of ``runs/signoff.csv``); the commits after it
+       change documents and records
+   * - sign-off verdict, ``ohp_port``
+     - PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+       (``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 8d1811f, record 033)
+   * - sign-off verdict, ``ohp_top``
+     - PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults (the same run)
+   * - own checks
+     - all pass in the same run, with the one row of the pending list listed
+   * - summed IR drop (``make ir-sum``)
+     - PASS, 0.87% on VDD and 0.82% on VSS (limit 2%, the same run, record 033)
+   * - bundle check (``make handoff check-handoff check-handoff-bad`` in the release run's clone)
+     - PASS (``check_handoff: PASS``, 46 files, the manifest matching; all 17 damaged copies
+       fail; record 033)
+   * - SHA-256 of ``MANIFEST.sha256``
+     - ``f30496515b9d3f5ea24763161037bb2aae2302c27a0917e1fade62b9967fcce8``
+   * - rows of the pending list
+     - ``ohp_port/floorplan/utilization`` (69.1%), the project's own check; the design is not
+       signed off
+   * - SHA-256 of the top's GDS
+     - ``e413f80981839879ede5cf73f0b0a9dfd1203e185bb6daab9a06a29f2922c492`` (record 033)
+   * - SHA-256 of the partition's GDS
+     - ``e96d86b6d760c9a431131dfacbe08a34375ca1482ad7ecddd4df849ca40d18fa`` (records 032, 033)
+   * - continuous integration
+     - ``.ci/run`` on a clean clone of 8d1811f, empty home folder, exit 0 (07:07 to 07:40), the
+       same GDS files
+   * - run record of the release
+     - runs/033
+
 Release 1.4
 ===========
 

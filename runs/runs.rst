@@ -422,3 +422,12 @@ Area is the cell area without macros, in um2.
      - 54
      - 0
      - 7,153
+   * - 033
+     - ``ohp_top``
+     - release 1.5: chain and lane data inputs held beyond the repair's margin in shift; signed off with the record
+     - +7.8
+     - 0
+     - +6.7 (shift, FF)
+     - 54
+     - 0
+     - 7,153
